@@ -12,3 +12,12 @@ foreach pattern $::env(DONT_USE_CELLS) {
   }
 }
 set ::env(DONT_USE_CELLS) [lsort -unique $barred]
+
+# global-route capacity
+# With the platform's 0.25 on every layer, the first detailed route of r09 put 70% of its wire
+# on M2 and M3 (M5 4.5%, M7 0.1% of their global-route capacity used) and most of its 19,347
+# violations after iteration 0 were M2 end-of-line, spacing and shorts beside cell pins. Less
+# M2 and M3 capacity sends longer wires to M4 to M7 and leaves M2 to pin access.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.20

@@ -186,7 +186,8 @@ foreach inst $flops {
   set members [list $inst]
   if {[info exists second_of($name)]} { lappend members $second_of($name) }
   lassign [scan::center $inst] x y
-  lappend units [list $x $y $clock_of($name) $members]
+  set leaf [[$inst findITerm CLK] getNet]
+  lappend units [list $x $y $clock_of($name) $members [$leaf getName]]
 }
 
 # chains by location
@@ -222,6 +223,36 @@ proc scan::chain_order {group} {
   set keyed [lsort -integer -index 0 $keyed]
   return [lmap item $keyed { lindex $item 2 }]
 }
+
+# chain order
+# Inside a stripe the chain visits the clk_cfg flops, then the clk_core flops. Each clock's
+# flops go by leaf clock net (a clock gate's output, or the root before the tree), so that a
+# hop between branches of the tree, whose skew the hold repair must cover with delay cells,
+# comes once a branch and stripe. The branches follow each other by the serpentine through
+# their centers, and each branch's own flops by the serpentine through the branch.
+array set order {}
+set branch_hops 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order($chain) {}
+  foreach clock $domains {
+    array unset branch
+    foreach unit $stripe($chain) {
+      if {[lindex $unit 2] eq $clock} { lappend branch([lindex $unit 4]) $unit }
+    }
+    set centers {}
+    foreach leaf [array names branch] {
+      set xs [lmap unit $branch($leaf) { lindex $unit 0 }]
+      set ys [lmap unit $branch($leaf) { lindex $unit 1 }]
+      set count [llength $branch($leaf)]
+      lappend centers [list [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] $clock {} $leaf]
+    }
+    foreach center [scan::chain_order $centers] {
+      lappend order($chain) {*}[scan::chain_order $branch([lindex $center 4])]
+      incr branch_hops
+    }
+  }
+}
+puts "scan: [expr {$branch_hops - $chain_count}] hops between clock branches over all chains"
 
 # port buffers
 # Ports keep a buffer of their own, like every port of the block. New ones take the master
@@ -309,15 +340,7 @@ set report {}
 set lengths {}
 set lockup_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set ordered {}
-  foreach clock $domains {
-    set group {}
-    foreach unit $stripe($chain) {
-      if {[lindex $unit 2] eq $clock} { lappend group $unit }
-    }
-    lappend ordered {*}[scan::chain_order $group]
-  }
-
+  set ordered $order($chain)
   set net [scan::chain_input $chain $port_buffer_master]
   set previous_clock ""
   set previous_flop NULL
