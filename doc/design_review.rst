@@ -157,7 +157,9 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
      - The figure is out of the locked limits. The configuration adds only the
        difference between the stated figure and the Liberty power at the
        workload.
-     - power and ir checks of the first full sign-off run
+     - power and ir checks of the sign-off run on r10 (power 60.9 mW with
+       35.4 mW in the macros; the drop of 3.17% is over its limit and is
+       listed in signoff/pending)
    * - 16
      - Range bin r + 1 makes its first commit about 320 cycles after bin r's
        last, but bin r's CFAR pass, compare and rerun take about 323. The new

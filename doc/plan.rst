@@ -452,21 +452,23 @@ utilization of the core, counting cells, taps and macros. The five 256 x 128
 macros (16.72 x 84 um), the 256 x 64 macro (16.72 x 42 um) and the two 64 x 64
 two-ports (8.36 x 28 um) take 8,193 um2. The trial synthesis gives the cell
 area, and flow/floorplan.tcl derives the core from it. For the netlist of run
-r08 the derivation is:
+r10, at RTL freeze, the derivation is:
 
 ================================ ==============
 item                             area (um2)
 ================================ ==============
-cells, with the scan flops       10,440
+cells, with the scan flops       10,426
 macros                           8,193
-taps (about 6,200 of 0.029 um2)  181
-total                            18,814
-core at 54%                      34,839
+taps (about 6,180 of 0.029 um2)  180
+total                            18,799
+core at 54%                      34,813
 ================================ ==============
 
-A core of 1.5:1 with that area is 229.2 x 152.0 um. The die adds 1.08 um on
-each side for the rows' margin, 231.3 x 154.2 um. The macro row takes 84 um of
-the 152 um core height, which leaves a south band of about 66 um, and the six
+A core of 1.5:1 with that area is 229.1 x 151.7 um after rounding to the row
+and site grid. The die adds 1.08 um on each side for the rows' margin,
+231.228 x 153.900 um (35,586 um2), which is the die-area goal of
+signoff/lunella_rsp.toml. The macro row takes 84 um of
+the 151.7 um core height, which leaves a south band of about 66 um, and the six
 row macros take 100.3 um of the width, which leaves about 129 um for the three
 channels.
 

@@ -9,3 +9,5 @@ r07,48d6b4c,place,59.5,0,,,,10283,35 inferred gates and none under an RTL gate; 
 r04b,a3f4338,cts,,,-133,,,,tree of r04 read without repair: nested gates padded by delay-buffer chains (arrivals up to 661 ps); one-level gates gave 406 to 492 ps and 2366 hold buffers in a scratch repair
 r08,3b8806e,cts,0.7,0,4.4,,,11209,RTL of 9a48d94; placed at +23.1 ps (SS) with 66259 cells; tree and repair: 4177 hold endpoints and 4236 HB4 cells; 73318 cells after the tree
 r09,3b8806e,route (iteration 0 of detailed route),0.76,0,,0,19347,,RTL of 9a48d94; scan_en tree of 591 buffers before global route; antenna repair skipped; detailed route not finished when recorded
+r10,00b9146,final (GDS) and whole sign-off,3.9,0,-169.1,0,52,11092,RTL of ee0eb04; chains by clock branch (1820 hold cells after the tree); route clean in 7 iterations; sign-off: setup met in both modes; hold misses in func (-20.1 ps) and shift (-169 ps); clock slew 81.5 ps; IR 3.17%; 52 V1.S.3
+r10e,00b9146,hold ECO on the routed database (not kept),,,,,,,shift-mode hold repair found 865 endpoints under 10 ps and added 835 cells; the detailed route of the changed nets saw 705478 violations against the existing wires and was stopped

@@ -1,8 +1,9 @@
 Partial sign-off runs
 =====================
 
-No whole ``signoff run`` has been made. These partial runs were made with
-``--only`` or ``--early``, each into its own folder under build/signoff/.
+These partial runs came before the first whole run (runs/signoff_r10.rst).
+They were made with ``--only`` or ``--early``, each into its own folder under
+build/signoff/.
 
 Function checks on the RTL of 9a48d94 (folder function_r1)::
 

@@ -41,6 +41,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_cfg flops to clk_core flops"
 
+[[allow]]
+what = "constant_output"
+names = ["detection_tdata[61]", "detection_tdata[62]"]
+reason = "bits 62:61 of every detection and marker beat are 0 by the beat format of doc/interface.rst"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]

@@ -15,60 +15,83 @@ in [doc/interface.rst](doc/interface.rst), the design review record is
 [doc/design_review.rst](doc/design_review.rst), and the test plan and its
 results are in [doc/verification.rst](doc/verification.rst).
 
-![placed layout of run r08](runs/layout.png)
+![layout of run r10](runs/layout.png)
 
-The picture is the placed database of run r08 (commit 3b8806e), written by
-scripts/layout_image.tcl: the macro row along the north edge, each engine in
-the channel between its two banks, and the south band with the packer,
-comparators, FIFOs, magnitude, CFAR and the two sums macros.
+The picture is the routed database of run r10 (commit 00b9146), written by
+scripts/layout_image.tcl with the wires hidden: the macro row along the north
+edge, each engine in the channel between its two banks, and the south band
+with the packer, comparators, FIFOs, magnitude, CFAR and the two sums macros.
 
 ## Targets and results
 
-The macro is not signed off. The first detailed route of the current RTL had
-not finished when these figures were taken, and no whole `signoff run` has
-been made yet.
-runs/runs.csv lists every run, and runs/*.rst records the ones that decided
-something.
+The macro is not signed off. Run r10 took the RTL of ee0eb04 through the flow
+of 00b9146 to a routed GDS with no router violation, and the whole sign-off
+run on it ends `SIGNOFF OPEN`: every check runs, 24 pass, and the four that
+fail (slack, clocks, ir and drc) stand in signoff/pending with their figures
+and causes. runs/r10_full_pass.rst has the run and its diagnosis,
+runs/signoff_r10.rst the sign-off summary, worst paths and congestion, and
+runs/runs.csv lists every run.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, func, placed (ideal clocks) | WNS >= -47 ps | +23.1 ps, TNS 0 | r08, 3b8806e |
-| clk_core setup at SS after the tree (placement parasitics) | WNS >= 0 | +0.7 ps | r08, 3b8806e |
-| hold after the tree (placement parasitics, 5 ps margin) | >= 0 | +4.4 ps | r08, 3b8806e |
-| setup at SS after global route and repair (estimated parasitics) | WNS >= 0 | +0.76 ps, TNS 0 | r09, 3b8806e |
-| global route overflow, M2 to M7 | 0 | 0 (15.5% of the resources in use) | r09, 3b8806e |
-| detailed route violations | 0 | 19,347 after the first iteration; not finished | r09, 3b8806e |
-| setup and hold with extracted parasitics, both modes | >= 0 | not measured | |
-| range cycles per chirp (workload, stated DMA model) | <= 13,500 | 13,072 | testbench +test=workload, 9a48d94 |
-| range cycles per chirp (cycle model) | <= 13,500 | 13,080 | model/cycles.py, 94b4246 |
-| placed cells | about 50,000 (estimate) | 66,259 | r08, 3b8806e |
-| cells after the tree and hold repair | | 73,318 | r08, 3b8806e |
-| utilization at the floorplan | 54% | 53.7% | r08, 3b8806e |
-| outline | 1.5:1 | 231.34 x 154.17 um (1.501:1) | r08, 3b8806e |
-| SLVT share of placed cells | <= 32% | 13.5% | r08, 3b8806e |
-| scan chains | 8, within 10% | 8 x 1,569 to 1,570, one lockup latch | r08, 3b8806e |
-| testbench runs | all pass | 12 of 12 | signoff function_r1, 9a48d94 |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff function_r1, 9a48d94 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff function_r1, 9a48d94 |
-| netlist after the tree against synthesis (equiv), structure, crossings, size | pass | pass | signoff on r08's tree database, 3b8806e |
-| netlist against the RTL (rtl) | pass | fails on detection_tdata[62:61] in cycle 0; RTL changed to drive them as zero, to be run on the next layout | signoff on r08's tree database |
-| early sign-off on the placed database (lock, taps, sdc, constrained, exceptions) | pass | pass | r08, 3b8806e |
-| static IR drop per rail | <= 2.5% | not measured | |
-| sign-off | SIGNOFF PASS | not run | |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, clocks, ir and drc fail, all listed in signoff/pending | signoff full_r10b on r10, 00b9146 |
+| clk_core setup at SS, func, extracted | WNS >= 0 | +3.9 ps, TNS 0 (TT +160 ps, FF +214 ps) | signoff full_r10b, r10 |
+| setup in shift, extracted | WNS >= 0 | +528 ps at SS (TT +667, FF +742) | signoff full_r10b, r10 |
+| hold in func, extracted | >= 0 | -20.1 ps at SS (1 endpoint, scan_in[4]), -8.3 ps at TT (1), -4.5 ps at FF (21, TNS -42.8 ps) | signoff full_r10b, r10 |
+| hold in shift, extracted | >= 0 | -169 ps at SS (46 endpoints, TNS -6.35 ns), -134 ps at TT (46), -119 ps at FF (90) | signoff full_r10b, r10 |
+| clock slew at registers, TT | <= 60 ps | 81.5 ps on 38 pins | signoff full_r10b, r10 |
+| static IR drop per rail | <= 2.5% | VDD 3.17% (22.2 mV), VSS 3.03% (21.2 mV) at 60.9 mW | signoff full_r10b, r10 |
+| DRC (kit deck) | no class beyond a stock block's | 52 V1.S.3 markers | signoff full_r10b, r10 |
+| LVS (pins and nets traced in the GDS) | pass | pass | signoff full_r10b, r10 |
+| detailed route violations | 0 | 0 after 7 iterations (1 h 24 min, 12 threads) | r10, 00b9146 |
+| global route overflow, M2 to M7 | 0 | 0 (17.2% of the resources in use) | r10, 00b9146 |
+| netlist against the RTL (rtl), equivalence, gate-level bench | pass | pass, pass, 24 of 24 | signoff full_r10b, r10 |
+| power at TT, workload | | 60.9 mW (35.4 mW of it the macros) | signoff full_r10b, r10 |
+| range cycles per chirp (workload) | <= 13,500 | 13,072 | signoff full_r10b (bench), ee0eb04 |
+| die | 1.5:1, outline at 54% | 231.228 x 153.900 um (35,586 um2), 1.502:1 | r10, 00b9146 |
+| core area, utilization | 54% at the floorplan | 34,759 um2, 53.8% at the floorplan, 55.9% after routing | r10, 00b9146 |
+| synthesized, placed and final cells | about 50,000 placed (estimate) | 68,375, 66,214, 71,572 | r10, 00b9146 |
+| SLVT share | <= 32% of cells | 13.4% of the final cells | scripts/check_cells.py on r10 |
+| scan chains | 8, within 10% | 8 x 1,565 to 1,566, one lockup latch; shift simulated through every chain on the final netlist | r10, scripts/scan_shift.py |
+| clock insertion and skew, clk_core | | 358 ps mean at SS, 144 ps spread; port registers within 39 ps of the mean (limit 47) | scripts/clock_report.tcl on r10 |
+| testbench runs, coverage | all pass, 90% lines and branches | 12 of 12, 100% lines, 99.4% branches | signoff full_r10b, ee0eb04 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff full_r10b, ee0eb04 |
+| four-state run, control outputs after reset | none unknown | none unknown on the RTL and on the final netlist | scripts/fourstate.py on r10 |
 
-The placed cell count is about a third above the estimate. runs/lanes.rst
-gives the reasons for keeping two lanes.
+Sign-off times every figure above with 5% OCV, 30 ps setup and 8 ps hold
+uncertainty on clk_core and 100 ps on clk_cfg. The SRAM timing views are
+typical only, so paths through the macros are estimates, and the macros'
+power is the Liberty figure raised to the stated 4 mW for each 256 x 128.
+
+## RTL freeze
+
+The RTL is frozen at ee0eb04. The runs of r10 call for no RTL change: setup is
+met, the misses are in hold, clock slew, the power grid and the DRC deck, all
+on the implementation side. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Open items
 
-- The first route of the current RTL, the GDS and a whole `signoff run` in
-  both modes have not been completed. Timing with extracted parasitics, IR
-  drop, DRC and LVS are therefore not known.
-- Hold repair after the tree adds about 4,200 delay cells. Most of them sit on
-  scan links between flops of different clock gates; ordering each chain by
-  clock gate before location would remove most of them.
+- Hold: sign-off times the D pins of scan flops in shift, where the register
+  port crossings, the reset inputs and cfg_rdata miss by up to 169 ps, and the
+  flow's 5 ps margin leaves 21 func paths 4.5 ps short at FF. A repair in shift
+  with scan_en left free, on the routed database of r10, found 865 endpoints
+  under a 10 ps margin and closed them with 835 cells, but rerouting the
+  changed nets in the same session failed: the router counted 705,478
+  violations against the existing wires in its first iteration. That repair
+  belongs before detailed routing in the next run.
+- Clock slew: leaf nets of up to 54 um and SRAM clock pins hung on leaves up to
+  60 um away; smaller sink clusters in the tree are the fix.
+- IR drop and V1.S.3: the grid feeds the M1 rails with one M1-to-M9 stack every
+  10 um per net. Rails doubled on M2 with a stack every 5 um per net dropped
+  15.0 mV against 54.8 mV on the same placement in the flow's vectorless
+  analysis. This needs a new floorplan and a full route.
+- Placed cells are about a third above the estimate (runs/lanes.rst gives the
+  reasons for keeping two lanes).
 - Three mutants survive (doc/verification.rst).
-- signoff/pending lists the project's own open figures.
+- make signoff was not timed as one command. Its parts took 2 h 34 min from
+  synthesis to GDS on 12 threads, 11 min for the views, 28 min for the sign-off
+  run and about 10 min for the project's own checks, about 3 h 25 min in all.
 
 ## Building
 
