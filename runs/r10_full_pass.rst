@@ -81,8 +81,13 @@ scan_en left free.
 
 The clock slew misses are on leaf nets of the gated branches, for example 15
 sinks over 54 um driven by one BUFx12, where the wire alone adds 26.6 ps of
-delay at TT. Smaller sink clusters in the tree (CTS_CLUSTER_DIAMETER) are the
-fix for the next tree.
+delay at TT, and on the leaves that post_cts.tcl hangs the SRAM clock pins on,
+up to 60 um from their driver. A tree built from the same placement with sink
+clusters of at most 20 um and 12 sinks (r11, stopped after the tree) kept the
+same leaf nets in the gated branches: at TT with placement parasitics the worst
+register clock slew went from 111.6 to 106.7 ps, with 54 pins over 60 ps in
+both. The leaf nets of the gated branches and the SRAM hook-ups need buffers
+of their own near their sinks.
 
 The drop comes from the grid below M8: M1 rails alone, fed by one M1-to-M9 via
 stack every 10 um per net. The same placement with the rails doubled on M2 and a

@@ -80,8 +80,10 @@ review or a failing test, named in its commit message.
   changed nets in the same session failed: the router counted 705,478
   violations against the existing wires in its first iteration. That repair
   belongs before detailed routing in the next run.
-- Clock slew: leaf nets of up to 54 um and SRAM clock pins hung on leaves up to
-  60 um away; smaller sink clusters in the tree are the fix.
+- Clock slew: leaf nets of up to 54 um in the gated branches and SRAM clock
+  pins hung on leaves up to 60 um away. Smaller sink clusters alone did not
+  shorten those leaves (runs/r10_full_pass.rst); they need buffers of their
+  own near their sinks.
 - IR drop and V1.S.3: the grid feeds the M1 rails with one M1-to-M9 stack every
   10 um per net. Rails doubled on M2 with a stack every 5 um per net dropped
   15.0 mV against 54.8 mV on the same placement in the flow's vectorless
