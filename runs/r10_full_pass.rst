@@ -97,7 +97,9 @@ vectorless analysis at the slow corner (121 mW). All 52 V1.S.3 markers lie
 and none elsewhere. That ties them to the grid, most likely to the stacks' V1
 cuts beside the router's own V1 cuts, but the shapes at the markers were not
 inspected. The grid change needs a new floorplan and a full route, which did
-not fit in this pass.
+not fit in this pass. A probe with that grid (r11, stopped at global routing)
+placed exactly as r10 and routed globally without overflow: the M2 rails take
+15% of the M2 resource, and M2 use rose from 38.3% to 39.9%.
 
 Hold repair on the routed database (r10e)
 -----------------------------------------
