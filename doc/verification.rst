@@ -387,6 +387,168 @@ defined across a core reset: interface.rst states that every register reads 0
 after it and lists the table's window among the registers, while a memory
 keeps its contents. The stretch is therefore not part of the runs.
 
+The sign-off run in build folder function_r1 still leaves three of these
+mutants (2, 25 and 96 above), numbered 1, 25 and 97 in its mutants.csv. Their
+changes, read from the mutated netlist of that run, are:
+
+=== ============================ ===============================================
+no. place                        change
+=== ============================ ===============================================
+1   cfar_detector.sv:79 in       ``start`` inverted as the condition of
+    ``u_checker_cfar``           ``active <= 1'b1``, so the line reads
+                                 ``if (~start) active <= 1'b1; else if
+                                 (marker_due) active <= 1'b0;``
+25  fft_engine.sv:229 in         the core reset also clears ``issue_stage[2]``,
+    ``u_checker``                which the RTL leaves alone in reset
+97  lockstep_control.sv:343      ``engines_idle`` stuck at 1 in ``stopped``
+=== ============================ ===============================================
+
+Formal checks
+^^^^^^^^^^^^^
+
+``make -C formal/survivors survivors`` checks each of them against the
+original RTL with a miter. A script writes the mutated copy of the RTL under
+build/survivors, so no mutated source is kept. Yosys reads both copies with
+read_slang and flattens them. A flop behind a clock gate becomes a flop with
+an enable on the root clock, because the gate latches ``ENA | SE`` while the
+clock is low. Both copies start from the same arbitrary state, are reset the
+same way and see the same inputs, with ``scan_en`` and ``test_mode`` held at
+0. From the cycle after the reset every compared output must agree in every
+cycle. Two cuts keep the models small, and neither can hide a difference:
+
+* The macros are removed. Their read data become inputs shared by both
+  copies, and the enable, write, address, data and mask pins must agree.
+* One butterfly lane, driven by the original copy, serves both copies. The
+  lane enables must agree, and each lane input must agree in the cycles in
+  which its enable loads it.
+
+ABC runs the bounded check (``bmc3``) to a frame or a time limit. If it finds
+nothing, signal correspondence by k-step induction (``scorr``) and ``ind``
+try to prove the miter, and ``pdr`` follows if they do not close. A
+counterexample is replayed into trace.vcd in the check's folder, which
+formal/survivors/trace.py prints cycle by cycle. The target fails on a
+counterexample, an error or an undecided result. It took 13 min 27 s
+on one core and fails, on mutants 1 and 97.
+
+=== ============================ ===================== =================================== ==================
+no. miter                        bounded check         unbounded proof                     outcome
+=== ============================ ===================== =================================== ==================
+1   cfar_detector, any power-up  difference in frame 2 not run                             counterexample
+    state
+1   cfar_detector, after a pass  difference in frame   not run                             counterexample
+                                 19
+25  fft_engine (``INVERT`` 1)    none in 20 frames     induction closes with 1 frame       proved equivalent
+97  lunella_rsp                  none in 22 frames     not run                             undecided
+                                 (180 s limit)
+97  invariant of lunella_rsp     none in 76 frames     induction with 4 frames open,       undecided
+                                 (180 s limit)         ``pdr`` undecided after 300 s
+=== ============================ ===================== =================================== ==================
+
+Run with ``MUTANTS=sample_ready``, the target checks sign-off mutant 110
+(``mismatch`` stuck at 0 in the next value of ``sample_tready``), which the
+framing run kills. It finds a difference in frame 13: a CONTROL write that
+sets ``run``, then a beat with ``sample_tlast`` on beat 0, after which the
+mutant holds ``sample_tready`` high one cycle longer. The target fails there
+as it must.
+
+Mutant 1, checker CFAR start
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutated checker detector sets ``active`` in every advancing cycle without
+a start. Between passes this only runs its pass clock, because every pass
+ends with ``read_count`` at 74, past the read sequence. A core reset clears
+``active`` but leaves the read sequence where it stands. After a reset in the
+settle phase of a pass (its first eight advancing cycles) the mutated checker
+takes the pass up again on its own. It reads the 74 words, which read as zero
+because the reset clears the record of touched bins, and sends the marker
+beat of an empty list. The primary sends nothing, so detection_compare counts
+a mismatch, and the first list after the reset leaves with ``tuser[0]`` on
+its last beat and a rerun behind it. A reset later in the pass drops the
+reads in flight, the window stops short of bin 127 and nothing is sent.
+
+The miter over cfar_detector compares ``cfar_read`` and ``beat_valid`` in
+every cycle, ``cfar_read_address`` while ``cfar_read`` is high, and
+``beat_data`` and ``beat_last`` while ``beat_valid`` is high, as their users
+in the slice do. From an arbitrary power-up state it finds a difference in
+frame 2, with a power-up ``read_count`` below 74. The second check starts
+with ``read_count`` at 74 and allows a start only while the original detector
+is idle and not within eight advancing cycles of a core reset, as in the
+slice. Its trace (build/survivors/cfar_start/checker_cfar_after_pass) is:
+
+========= ================================== ================================
+frame     inputs                             result
+========= ================================== ================================
+0         ``core_reset`` high                both detectors idle
+1 to 8    ``advance`` high, no start         no read in either copy
+9         ``rerun_start`` and ``advance``    pass starts, ``settle`` 0 next
+13        ``core_reset`` high, ``settle`` 3  pass stopped in both
+14 to 19  ``advance`` high, no start         the mutant sets ``active`` in
+                                             frame 15 and reads word 59 in
+                                             frame 19, the original stays
+                                             idle
+========= ================================== ================================
+
+Built with the options of ``make bench``, the bench shows the effect at the
+ports. With the mutant the doppler run fails on the last beat of the first
+list (``expected data 9fc0000000000004 user 00 last 1, got 9fc0000000000004
+user 01 last 1``) and then on the rerun beats (``user 10``), while the
+original passes. The sign-off mutant runs power up with every register at all
+ones (``+verilator+rand+reset+1``), so ``read_count`` starts at 127 and the
+mutant survives there. A power-up state
+cannot be set from the ports, so the case to add uses the core reset:
+
+* In a Doppler run with both sinks always ready and the DMA holding back the
+  next bin, take the clk_core edge that transfers the last spectrum beat of
+  a range bin's twelfth pair. The checker starts its pass 11 cycles after the
+  compare of that beat (the pass state register, the eight-cycle commit drain
+  and the two-cycle lag), which is the ninth cycle after that edge.
+* Assert ``rst_core_n`` so that it is first sampled low at one of the 7th to
+  15th rising edges after that edge, so that ``core_reset`` first rises in
+  the 9th to 17th cycle. One reset per bin at each edge from the 4th to the
+  20th covers the window with three cycles to spare on either side.
+* After each reset, reload the settings and the table, send one clean range
+  bin and require its list with no ``tuser`` bit and REPLAY_COUNT 0. The
+  mutant fails on the marker beat of that list (``tuser`` 01) and on its
+  rerun (``tuser`` 10).
+
+Mutant 25, checker issue stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core reset clears ``issue_valid``, and ``issue_stage`` is used only with
+it. The field passes to ``macro_stage`` and ``capture_stage`` with their
+valid bits, and the operands take it only for a valid second read. The
+twiddle address takes it without a valid bit, but the checker leaves its
+coefficient read outputs open. The miter over fft_engine with ``INVERT`` 1
+compares in every cycle the outputs that the slice uses from the checker
+(``conflict``, ``beat_valid``, ``beat_data``, ``beat_position`` and
+``idle``). The bounded check finds no difference in 20 frames, which take a
+reset, a stall and the first issue after it through the lanes to the
+write-back stage. Induction with one frame then closes with these helper
+assertions, which are proved with the miter: every register agrees between
+the copies, except ``issue_stage``, ``macro_stage`` and ``capture_stage``,
+which agree whenever their valid bit is set, and the coefficient read address
+and high-half flag, which are not compared. Without them neither induction
+nor 300 s of ``pdr`` closes. The proof holds for every input sequence at the
+engine's ports, so the mutant is equivalent at the ports of the slice and can
+be set aside as proved.
+
+Mutant 97, engines_idle in stopped
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant differs from the original only in the next value of ``stopped``,
+so the two agree at the ports exactly when the original never has every
+other term of ``stopped`` true while an engine is busy. The miter over
+lunella_rsp, with clk_cfg stepping with clk_core, finds no difference in 22
+frames within its 180 s. The invariant was then checked on the original
+alone. The register port is cut at its clk_core outputs, and the data that
+reach the control only through comparisons and detections are left free,
+which leaves 433 flops. No violation shows in 76 frames, induction with four
+frames does not close and ``pdr`` is undecided after 300 s. A busy engine
+with both slots free needs at least one pair in the slice, 128 input beats
+and its seven stages, several hundred cycles beyond the depths reached. The
+result is undecided and mutant 97 remains a survivor. A proof will need
+helper invariants that tie every engine stage to a slot that is not free.
+
 Throughput figure
 ~~~~~~~~~~~~~~~~~
 
@@ -444,21 +606,11 @@ cycle after a write, and the run passes.
 Mutants
 ~~~~~~~
 
-The three survivors of the last mutant run are these.
-
-The checker CFAR's start term, the checker's issue-stage field and the
-``engines_idle`` term of ``stopped`` survive.
-
-For those three, a version of the bench that prints every port transfer,
-every change of ``fault`` and ``sample_tready`` and every register read with
-its cycle was built against the command's mutated netlist, before the
-replay-count stretch of inject_detection was added. With each of them
-on, all twelve runs gave exactly the transcript of the unmutated design, so
-none of them changes an output in any case these runs drive, including
-reruns under back-pressure, faulting reruns, stops with pairs in flight or
-still being received, and core resets. No further case was found in the
-specification whose outcome at the ports these mutants could change, so they
-are left as survivors.
+The three survivors of the last mutant run are analysed under Surviving
+mutants. The checker CFAR's start term (1) changes the ports after a core
+reset in the settle phase of a detection pass, and the case that catches it
+is given there. The checker's issue-stage field (25) is proved equivalent.
+For the ``engines_idle`` term of ``stopped`` (97) the proof is undecided.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,17 @@
+PYTHON ?= python3
+BUILD := ../../build/survivors
+
+# the three survivors of the sign-off mutant run; set MUTANTS=sample_ready
+# to see the checks fail on a mutant that the bench kills
+MUTANTS ?= cfar_start issue_stage engines_idle
+
+.PHONY: survivors clean
+
+survivors:
+	@for tool in yosys yosys-abc yosys-witness; do \
+		command -v $$tool > /dev/null || { echo "$$tool not found"; exit 1; }; \
+	done
+	$(PYTHON) survivors.py run $(MUTANTS)
+
+clean:
+	rm -rf $(BUILD)

@@ -90,7 +90,13 @@ review or a failing test, named in its commit message.
   analysis. This needs a new floorplan and a full route.
 - Placed cells are about a third above the estimate (runs/lanes.rst gives the
   reasons for keeping two lanes).
-- Three mutants survive (doc/verification.rst).
+- Three mutants survive the sign-off mutant run (doc/verification.rst).
+  formal/survivors (`make -C formal/survivors survivors`, which fails until all
+  three are settled) proves the checker issue-stage mutant equivalent at the
+  engine's ports, leaves the engines_idle mutant undecided after 22 frames,
+  and finds a port-visible case for the checker CFAR start mutant: a core reset
+  in the first eight cycles of the checker's detection pass. That case is not
+  in the testbench yet.
 - make signoff was not timed as one command. Its parts took 2 h 34 min from
   synthesis to GDS on 12 threads, 11 min for the views, 28 min for the sign-off
   run and about 10 min for the project's own checks, about 3 h 25 min in all.
