@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
-THREADS ?= 8
+# Thread count of every run: placement repeats exactly only at one count, so CI, the
+# recorded sign-off run and the release run all use this one.
+THREADS := 12
 SIGNOFF_CONFIG := signoff/lunella_rsp.toml
 
 include flow/flow.mk

@@ -1,4 +1,4 @@
-NUM_CORES ?= 4
+NUM_CORES = $(THREADS)
 FLOW_WORK ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/lunella_rsp/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps

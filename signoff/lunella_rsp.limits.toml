@@ -81,3 +81,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_range_cycles"
 max = 13500
+
+# outline: a 1.5:1 rectangle at 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 35600

@@ -74,10 +74,3 @@ reason = "held words of the register port, stable from request to acknowledge an
 # are above their stated figure already.
 [power]
 macro_mw.fakeram_256x128 = 1.14
-
-# outline at RTL freeze
-# flow/floorplan.tcl sizes the core for 54% utilization from the netlist of run r10, which
-# gives a die of 231.228 x 153.900 um (35,586 um2).
-[[goal]]
-figure = "die_area_um2"
-max = 35600
