@@ -486,8 +486,52 @@ The south band holds the packer beside the sample pins, the comparators and
 output FIFOs in the middle, each copy's magnitude, sums macro and CFAR below
 its engine, and the register port in the south-west beside the west pins,
 which stand below the macro row. Signals route on M1 to M7, over the macros on
-M5 to M7. The power grid uses M8 and M9 straps with vias to the cell rails and
-the macro pins.
+M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The cell rails run on M1 and again on M2 above them (0.018 um, one rail pair
+every 0.54 um), joined by V1 along their length. The block's supply pins are
+vertical M9 straps, 0.8 um wide, VDD and VSS alternating every 2.5 um, so each
+net has a strap every 5 um. Every rail gets a via stack from M2 to the M9
+strap of its own net wherever the two cross, so no point of a rail lies more
+than 2.5 um from a stack. The SRAM supply bars on M4 reach the M9 straps by
+stacks at each crossing. M8 straps, 0.12 um wide, lie between two rails every
+19.98 um per net and tie the M9 straps together.
+
+Sign-off feeds each net over its M9 pins, so the drop is the sum of the rail
+between two stacks, the stack and, for a macro, its M4 bars. The platform's
+resistances give 70 ohm/um for the M1 rail and 46 ohm/um for M2, 27.8 ohm/um
+for the pair, and 17.2, 11.8, 8.2 and 6.3 ohm per cut for V1 to V3, V4 and V5,
+V6 and V7, and V8. The cells draw 25.5 mW of the 60.9 mW at the workload
+(run r10, TT), 36 mA at 0.7 V over about 48,000 um of rail per net, or
+0.76 uA/um on average. The allowance below takes three times that (2.3 uA/um)
+for the datapath rows.
+
+============================================= ============ ============
+item                                          r10 grid     this grid
+============================================= ============ ============
+rail, ohm/um                                  70 (M1)      27.8 (M1+M2)
+stack pitch on a rail, per net                10 um        5 um
+longest rail end beyond its last stack        about 20 um  2.5 um
+drop along a rail end, j r L^2 / 2            32 mV        0.2 mV
+current per stack (5 um of rail)              23 uA        12 uA
+drop in a stack of two cuts a level (40 ohm)  0.9 mV       0.5 mV
+============================================= ============ ============
+
+The rail ends beside the macros dominated r10 (worst node at a row's end on
+the east side of ``u_primary/u_bank_b``, 22.2 mV), together with the two-port
+sums macros, which an M9 strap of each net crossed once or twice. With a strap
+every 5 um per net, each 8.36 um two-port gets two crossings of each net on
+each of its 18 bars. The target is 12.5 mV (1.8%) per rail, which leaves
+5 mV, a quarter of the r10 figure, for what this estimate leaves out
+(current crowding at the macro pins and the cells' own pin resistance).
+
+M8 carries current only between M9 straps, which are all fed as pins, so its
+current is the difference between neighbouring straps and stays small.
+Sign-off's current file of each run gives the largest M8 segment current, and
+the 0.12 um width is kept only while that current is below 0.1 mA.
 
 Power, area and test
 --------------------

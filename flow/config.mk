@@ -51,7 +51,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+# r10 repaired hold to +5.0 ps at global route and read -4.5 ps at FF in sign-off, so
+# 9.5 ps go between the global-route estimate and extraction.
+export HOLD_SLACK_MARGIN = 15
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

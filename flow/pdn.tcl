@@ -5,12 +5,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Only M1 carries the cell rails, so each rail needs a via stack of its own net every 10 um
-# to keep its drop small. M9 straps therefore repeat every 10 um per net, and they are the
-# block's supply pins. M8 ties them together across the die.
+# The cell rails are doubled on M2, and each rail gets a via stack of its own net every 5 um
+# from the M9 straps, which are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 4.2 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.7 -pitch 5.0 -offset 2.0
 
 # M8 runs along the rails, and a strap over a rail would cut the stacks of that rail. Each
 # M8 strap therefore lies between two rails, 0.12 um wide to keep its spacing to the via
@@ -20,7 +20,8 @@ add_pdn_stripe -grid core -layer M8 -width 0.12 -spacing 9.87 -pitch 19.98 -offs
 
 # The via arrays are held to two columns, so that each stack blocks few signal tracks, and
 # to a cut pitch of 0.114 um, which keeps the V6 and V8 cuts apart as the rule deck wants.
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids

@@ -1,45 +1,13 @@
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # SRAM clocks onto the register tree
-# Each SRAM clock pin joins the leaf net of its own tree whose driver is nearest the pin.
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root_name
-  set leaves {}
-  set nets [list [$block findNet $root_name]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set is_leaf 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set load_inst [$load getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$load_inst getMaster] getName]]} {
-        foreach out [$load_inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-        }
-      } else {
-        set is_leaf 1
-      }
-    }
-    if {$is_leaf} { lappend leaves $net }
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "cts: no leaf of $root_name for [[$iterm getInst] getName]" }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1e3}]]
-}
+clock_hook_macros $::sram_clock_pins
+
+# long leaves
+# The gated branches end in leaves of up to 54 um behind one buffer, whose wire alone took
+# the clock slew past 60 ps at TT in r10.
+clock_split_leaves 30 20 10
+detailed_placement
 
 # constraints against the built tree
 # Port delays now count from the mean arrival at the registers.

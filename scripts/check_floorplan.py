@@ -315,7 +315,7 @@ def check_layers(block, config):
                 shape = box.getWireShapeType()
                 layer = box.getTechLayer().getName()
                 # the metal patches inside the via stacks are DRCFILL
-                if (layer == "M1" and shape == "FOLLOWPIN") or shape == "DRCFILL":
+                if (layer in ("M1", "M2") and shape == "FOLLOWPIN") or shape == "DRCFILL":
                     continue
                 layers.add(layer)
         for bterm in net.getBTerms():
@@ -324,7 +324,7 @@ def check_layers(block, config):
                     if box.getTechLayer().getName() != "M9":
                         miss(f"{name} pin on {box.getTechLayer().getName()}")
     if layers == {"M8", "M9"}:
-        ok("grid straps on M8 and M9, rails on M1")
+        ok("grid straps on M8 and M9, rails on M1 and M2")
     else:
         miss(f"grid straps on {', '.join(sorted(layers))}, not M8 and M9 only")
 

@@ -12,6 +12,7 @@ set sdc [setting CLOCK_REPORT_SDC constraints/func.sdc]
 set share [setting CLOCK_REPORT_SHARE 0.05]
 set least_ps [setting CLOCK_REPORT_LEAST_PS 30]
 set corner [setting CLOCK_REPORT_CORNER ""]
+set slew_limit [setting CLOCK_REPORT_SLEW_PS 60]
 
 # corners
 # Each corner runs in an openroad session of its own, because with several corners loaded
@@ -19,7 +20,8 @@ set corner [setting CLOCK_REPORT_CORNER ""]
 if {$corner eq ""} {
   set failed 0
   set rows {}
-  foreach corner {slow fast} {
+  set slews {}
+  foreach corner {slow typical fast} {
     set ::env(CLOCK_REPORT_CORNER) $corner
     if {[catch {exec timeout 3600 openroad -no_init -no_splash -exit [info script] 2>@1} output]} {
       puts $output
@@ -29,6 +31,7 @@ if {$corner eq ""} {
     set found 0
     foreach line [split $output "\n"] {
       if {[regexp {^ROW } $line]} { lappend rows [lrange $line 1 end]; incr found }
+      if {[regexp {^SLEW } $line]} { lappend slews [lrange $line 1 end] }
       if {[regexp {^clock_report: } $line]} { puts $line }
     }
     if {$found == 0} {
@@ -37,19 +40,34 @@ if {$corner eq ""} {
       exit 1
     }
   }
-  puts [format "%-6s %-9s %6s %9s %9s %9s %8s %6s %9s %9s %8s  %s" corner clock regs "min ps" "mean ps" "max ps" "skew ps" \
+  puts [format "%-8s %-9s %6s %9s %9s %9s %8s %6s %9s %9s %8s  %s" corner clock regs "min ps" "mean ps" "max ps" "skew ps" \
     "port" "min ps" "max ps" "off ps" "limit ps"]
   foreach row $rows {
     lassign $row corner clock count low mean high ports port_low port_high off limit
     set verdict [expr {$off > $limit ? "FAIL" : "pass"}]
     if {$off > $limit} { set failed 1 }
-    puts [format "%-6s %-9s %6d %9.1f %9.1f %9.1f %8.1f %6d %9.1f %9.1f %8.1f  %.1f %s" $corner $clock $count $low $mean $high \
+    puts [format "%-8s %-9s %6d %9.1f %9.1f %9.1f %8.1f %6d %9.1f %9.1f %8.1f  %.1f %s" $corner $clock $count $low $mean $high \
       [expr {$high - $low}] $ports $port_low $port_high $off $limit $verdict]
   }
   if {$failed} {
     puts "clock_report: FAIL: port registers lie further from their clock's mean arrival than the limit"
+  }
+
+  # clock-pin slew, judged at the typical corner
+  if {[llength $slews] != 3} {
+    puts "clock_report: FAIL: [llength $slews] of 3 corners reported a clock-pin slew"
     exit 1
   }
+  puts [format "%-8s %9s %7s  %s" corner "slew ps" "over" "worst pin"]
+  foreach row $slews {
+    lassign $row corner worst over pin
+    puts [format "%-8s %9.1f %7d  %s" $corner $worst $over $pin]
+    if {$corner eq "typical" && $worst > $slew_limit} {
+      puts "clock_report: FAIL: clock-pin slew $worst ps at the typical corner on $over pins (limit $slew_limit ps)"
+      set failed 1
+    }
+  }
+  if {$failed} { exit 1 }
   puts "clock_report: PASS"
   exit 0
 }
@@ -57,7 +75,7 @@ if {$corner eq ""} {
 # libraries of the corner
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] { read_liberty $file }
@@ -106,6 +124,21 @@ if {!$routed} {
 }
 if {$routed} { read_spef $spef }
 set_propagated_clock [all_clocks]
+
+# slew at every register clock pin
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} continue
+  if {$slew > $slew_limit} { incr over }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts "SLEW $corner $worst_slew $over $worst_pin"
 
 # arrival at every register
 # The arrival is taken midway between the early and the late edge, in ps.

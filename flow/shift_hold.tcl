@@ -1,0 +1,30 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# shift constraints with scan_en free
+# Sign-off times the D and SI pins of the scan flops in shift, where clk_cfg and clk_core are
+# one domain. With scan_en held at 1 the Liberty conditions leave the D pins untimed, so the
+# case is taken off for the repair.
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_worst_slack -min
+
+# hold delay cells
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min
+
+global_connect
+write_db $::env(RESULTS_DIR)/4_cts.odb
