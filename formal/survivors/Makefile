@@ -1,8 +1,11 @@
 PYTHON ?= python3
-BUILD := ../../build/survivors
+BUILD ?= ../../build/survivors
+export SURVIVORS_BUILD := $(abspath $(BUILD))
 
 # the three survivors of the sign-off mutant run; set MUTANTS=sample_ready
-# to see the checks fail on a mutant that the bench kills
+# to see the checks fail on a mutant that the bench kills, and
+# MUTANTS="release_early permit_early" to see the stopped proofs fail on
+# planted faults
 MUTANTS ?= cfar_start issue_stage engines_idle
 
 .PHONY: survivors clean

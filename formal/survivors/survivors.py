@@ -2,15 +2,18 @@
 import argparse
 import fnmatch
 import json
+import os
 import re
 import subprocess
 import sys
 import time
 from pathlib import Path
 
+import stopped
+
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "survivors"
+BUILD = Path(os.environ.get("SURVIVORS_BUILD", ROOT / "build" / "survivors")).absolute()
 
 MODELS = ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v", "sim/fakeregfile_64x64.v", "sim/ICGx1_ASAP7_75t_R.v"]
 MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"]
@@ -40,7 +43,8 @@ MUTANTS = {
         "change": "u_lockstep_control.engines_idle stuck at 1 in '~run & engines_idle'",
         "file": "rtl/lockstep_control.sv", "line": 343,
         "old": "~run & engines_idle &", "new": "~run & 1'b1 &",
-        "checks": ["top", "stopped"],
+        # proved on the original: the term never decides the next value
+        "checks": ["stopped_primary", "stopped_checker"],
     },
     # killed by the framing run, to show that the checks can fail
     "sample_ready": {
@@ -49,6 +53,24 @@ MUTANTS = {
         "file": "rtl/sample_input.sv", "line": 120,
         "old": "ready <= ~mismatch & ~discard", "new": "ready <= ~1'b0 & ~discard",
         "checks": ["top"],
+    },
+    # planted, not drawn: frees the slot of a pair that is about to replay
+    "release_early": {
+        "number": None,
+        "change": "u_lockstep_control.release_valid loaded from last_beat instead of pair_done",
+        "file": "rtl/lockstep_control.sv", "line": 117,
+        "old": "release_valid <= pair_done;", "new": "release_valid <= last_beat;",
+        "prove_on": "mutant",
+        "checks": ["stopped_primary"],
+    },
+    # planted, not drawn: the checker sees the last-stage permit a cycle early
+    "permit_early": {
+        "number": None,
+        "change": "u_lockstep_control.checker_last_permit loaded from permit instead of permit_lag",
+        "file": "rtl/lockstep_control.sv", "line": 239,
+        "old": "checker_last_permit <= permit_lag;", "new": "checker_last_permit <= permit;",
+        "prove_on": "mutant",
+        "checks": ["stopped_checker"],
     },
 }
 
@@ -91,12 +113,6 @@ LANE_INPUTS = {
     "enable_product": [], "enable_sum": [], "enable_result": [],
 }
 
-# The mutant differs from the original only in the next value of stopped, so
-# the two agree at the ports exactly when the original never has every other
-# term of stopped true while an engine is busy.
-STOPPED_TERMS = ["run", "engines_idle", "intake_busy", "slots_busy", "backend_idle", "spectrum_empty",
-                 "pass_state", "replay_request", "primary_command_valid"]
-
 # Data reach the control only through comparisons and detections, and the
 # register port only through its clk_core outputs, so these are cut to free
 # values. A cut can only add behaviour.
@@ -124,7 +140,15 @@ CHECKS = {
                              "capture_stage": "capture_valid"}},
     },
     "top": {"scope": "top", "depth": 200, "seconds": 180, "induction": 0},
-    "stopped": {"kind": "invariant", "scope": "top", "depth": 400, "seconds": 180, "induction": 4},
+    # The engines_idle mutant differs from the original only in the next
+    # value of stopped, so the two agree at the ports exactly when the
+    # original never has every other term of stopped true while an engine is
+    # busy. The first part proves that of the primary and of its idle flag two
+    # advancing cycles back, the second that the checker is idle whenever
+    # that flag is.
+    "stopped_primary": {"kind": "proof", "part": "primary", "depth": 24, "seconds": 300, "induction": 2},
+    "stopped_checker": {"kind": "proof", "part": "checker", "depth": 24, "seconds": 300, "induction": 16,
+                        "unique": True},
 }
 
 PDR_SECONDS = 300
@@ -513,43 +537,93 @@ def module_ports(path, name):
     return {port: (info["direction"], len(info["bits"])) for port, info in module["ports"].items()}
 
 
-def invariant(job):
+# flattened original for the stopped proofs, every memory word a register of
+# its own so that the helper invariants can name it
+
+def proof_model(variant):
+    out = BUILD / "models" / "{}_proof".format(variant)
+    out.mkdir(parents=True, exist_ok=True)
+    if variant == "gold":
+        files = [str(ROOT / path) for path in design_files()]
+    else:
+        files = (BUILD / variant / "files.txt").read_text().split()
+    options = ["--top", "lunella_rsp", "--ignore-assertions", "--compat", "vcs", "--blackboxed-module", "butterfly_lane"]
+    script = [
+        "read_verilog -lib " + " ".join(str(ROOT / model) for model in MODELS),
+        "read_slang " + " ".join(options + files),
+        "hierarchy -top lunella_rsp",
+        "proc",
+        "flatten",
+        "memory -nomap -nowiden -nordff",
+        "memory_map",
+        "techmap -map +/techmap.v t:$shiftx t:$bmux t:$demux",
+        "opt_clean",
+        "write_json raw.json",
+    ]
+    (out / "raw.ys").write_text("\n".join(script) + "\n")
+    run(["yosys", "-q", "-s", "raw.ys"], out / "raw.log", cwd=out)
+    run([sys.executable, str(HERE / "clock_gates.py"), "raw.json", "ungated.json"], out / "gates.log", cwd=out)
+
+
+def proof(job, check, variant):
+    part = stopped.primary_part() if check["part"] == "primary" else stopped.checker_part()
+    text = "\n".join(part["ghost"] + part["assume"] + list(part["lemmas"].values()) + [part["goal"], "{core_reset}"])
+    reference = r"\{([A-Za-z_][A-Za-z0-9_.\[\]]*)\}"
+    names = sorted(set(re.findall(reference, text)))
+
+    # every net that the invariants name becomes an output of its own
+    with open(BUILD / "models" / "{}_proof".format(variant) / "ungated.json") as handle:
+        design = json.load(handle)
+    module = design["modules"]["lunella_rsp"]
+    probes = {}
+    for number, name in enumerate(names):
+        if name not in module["netnames"]:
+            sys.exit("{}: no net {}".format(job, name))
+        port = "probe_{}".format(number)
+        module["ports"][port] = {"direction": "output", "bits": module["netnames"][name]["bits"]}
+        probes[name] = port
+    with open(job / "probed.json", "w") as handle:
+        json.dump(design, handle)
+    (job / "probes.json").write_text(json.dumps({port: name for name, port in probes.items()}, indent=1) + "\n")
+
     boxes = MACROS + SCOPES["top"]["blackbox"] + SCOPES["top"]["shared"]
     script = [
-        "read_json " + str(BUILD / "models" / "gold_top" / "ungated.json"),
+        "read_json probed.json",
         "hierarchy -top lunella_rsp",
         "expose -evert " + " ".join("t:" + kind for kind in boxes),
-        "expose " + " ".join("w:" + escape("u_lockstep_control." + term).strip() for term in STOPPED_TERMS),
-        "expose w:core_reset",
-        "cutpoint " + " ".join("w:" + escape(net).strip() for net in DATA_CUTS),
+        "cutpoint " + " ".join("w:" + escape(net).strip() for net in DATA_CUTS + part["cuts"]),
+        # an index past the end of a vector may read anything
+        "setundef -anyseq",
+        "opt_clean",
         "rename lunella_rsp original",
         "write_json original.json",
     ]
     (job / "original.ys").write_text("\n".join(script) + "\n")
     run(["yosys", "-q", "-s", "original.ys"], job / "original.log", cwd=job)
+
     ports = module_ports(job / "original.json", "original")
     inputs = {port: width for port, (direction, width) in ports.items() if direction == "input" and port != "clk_core"}
-    terms = {term: "term_" + term for term in STOPPED_TERMS}
-    lines = ["module invariant (", "    input clk_core,"]
+
+    def expand(line):
+        return re.sub(reference, lambda match: probes[match.group(1)], line)
+
+    lines = ["module proof (", "    input clk_core,"]
     lines.append(",\n".join("    input [{}:0] {}".format(width - 1, escape(port)) for port, width in inputs.items()))
-    lines += [");", "    reg [7:0] step = 8'd0;",
-              "    always @(posedge clk_core) if (step != 8'hff) step <= step + 8'd1;",
-              "    wire reset;"]
-    for term, net in terms.items():
-        lines.append("    wire [{}:0] {};".format(ports["u_lockstep_control." + term][1] - 1, net))
-    connections = [".clk_core(clk_core)", ".core_reset(reset)"]
-    connections += [".{}({})".format(escape(port), escape(port)) for port in inputs]
-    connections += [".{}({})".format(escape("u_lockstep_control." + term), net) for term, net in terms.items()]
+    lines.append(");")
+    lines += ["    wire [{}:0] {};".format(ports[port][1] - 1, port) for port in probes.values()]
+    connections = [".clk_core(clk_core)"] + [".{}({})".format(escape(port), escape(port)) for port in inputs]
+    connections += [".{0}({0})".format(port) for port in probes.values()]
     lines.append("    original u_original (\n        {}\n    );".format(",\n        ".join(connections)))
-    others = " && ".join(["!term_run", "!term_intake_busy", "!term_slots_busy", "term_backend_idle",
-                          "term_spectrum_empty", "term_pass_state == 2'd0", "!term_replay_request",
-                          "!term_primary_command_valid"])
-    body = ["if (step < 3) assume (rst_core_n == 1'b0);", "assume (scan_en == 1'b0);", "assume (test_mode == 1'b0);",
-            "if (step >= 3 && !reset && {}) engines_idle: assert (term_engines_idle);".format(others)]
-    lines.append("    always @* begin\n        " + "\n        ".join(body) + "\n    end")
+    lines += ["    reg initialised = 1'b0;", "    always @(posedge clk_core) initialised <= 1'b1;"]
+    lines += ["    " + expand(line) for line in part["ghost"]]
+    body = ["assume (scan_en == 1'b0);", "assume (test_mode == 1'b0);", "if (!initialised) assume ({core_reset});"]
+    body += ["if (initialised) assume ({});".format(term) for term in part["assume"]]
+    body += ["if (initialised) {}: assert ({});".format(name, term) for name, term in part["lemmas"].items()]
+    body.append("if (initialised) goal: assert ({});".format(part["goal"]))
+    lines.append("    always @* begin\n        " + "\n        ".join(expand(line) for line in body) + "\n    end")
     lines.append("endmodule")
     (job / "miter.sv").write_text("\n".join(lines) + "\n")
-    return ["read_json original.json", "read_verilog -formal -sv miter.sv", "prep -flatten -top invariant"]
+    return ["read_json original.json", "read_verilog -formal -sv miter.sv", "prep -flatten -top proof"]
 
 
 # bounded check, then induction on the same model
@@ -559,8 +633,8 @@ def check(mutant_name, check_name):
     job = BUILD / mutant_name / check_name
     job.mkdir(parents=True, exist_ok=True)
     models = BUILD / "models"
-    if check.get("kind") == "invariant":
-        script = invariant(job)
+    if check.get("kind") == "proof":
+        script = proof(job, check, proof_variant(mutant_name))
     else:
         (job / "miter.sv").write_text(miter(check_name, mutant_name))
         script = [
@@ -626,13 +700,18 @@ def check(mutant_name, check_name):
         replay(job, record)
     elif reached:
         record["depth"] = int(reached.group(1))
-        record["bmc"] = "no difference"
+        record["bmc"] = "no violation" if check.get("kind") == "proof" else "no difference"
         if "Resource limit" in text and record["depth"] < check["depth"]:
             record["bmc_limit"] = "time"
     else:
         record["bmc"] = "error"
 
-    if record["bmc"] == "no difference" and check["induction"]:
+    if record["bmc"] == "no violation":
+        record.update(induct(job, check["induction"], check.get("unique", False)))
+        # the bounded check is the base case of the induction
+        if record["depth"] < check["induction"]:
+            record["induction"] = "open"
+    elif record["bmc"] == "no difference" and check["induction"]:
         record.update(prove(job, check["induction"]))
     record["outcome"] = outcome(record)
     (job.parent / (check_name + ".json")).write_text(json.dumps(record, indent=1) + "\n")
@@ -683,6 +762,27 @@ def prove(job, frames):
     return result
 
 
+def induct(job, frames, unique):
+    # k-step induction over every helper invariant and the goal together;
+    # with -u no two frames of the step may hold the same state
+    abc = "read_aiger miter.aig; fold; strash; orpos; print_stats; ind {}-F {} -v".format("-u " if unique else "", frames)
+    start = time.time()
+    state = run(["yosys-abc", "-c", abc], job / "induction.log", cwd=job, timeout=PDR_SECONDS)
+    result = {"induction_seconds": round(time.time() - start, 1), "induction_frames": frames}
+    text = (job / "induction.log").read_text()
+    if state == "timeout":
+        result["induction"] = "time-out"
+    elif re.search(r"Networks are equivalent", text):
+        result["induction"] = "closed"
+    else:
+        result["induction"] = "open"
+    return result
+
+
+def proof_variant(mutant_name):
+    return mutant_name if MUTANTS[mutant_name].get("prove_on") == "mutant" else "gold"
+
+
 def outcome(record):
     if record["bmc"] == "counterexample":
         return "counterexample"
@@ -726,7 +826,7 @@ def verdict(names):
             result = "counterexample"
         elif "error" in outcomes:
             result = "error"
-        elif "proved" in outcomes:
+        elif all(outcome == "proved" for outcome in outcomes):
             result = "proved equivalent"
         else:
             result = "undecided"
@@ -746,16 +846,20 @@ def run_all(names):
     models = []
     for name in names:
         for check_name in MUTANTS[name]["checks"]:
-            scope = CHECKS[check_name]["scope"]
-            wanted = [("gold", scope)]
-            if CHECKS[check_name].get("kind") != "invariant":
-                wanted.append((name, scope))
-            if SCOPES[scope].get("shared"):
-                wanted.insert(0, ("gold", "lane"))
+            if CHECKS[check_name].get("kind") == "proof":
+                wanted = [(proof_variant(name), "proof")]
+            else:
+                scope = CHECKS[check_name]["scope"]
+                wanted = [("gold", scope), (name, scope)]
+                if SCOPES[scope].get("shared"):
+                    wanted.insert(0, ("gold", "lane"))
             models += [model for model in wanted if model not in models]
     for variant, scope in models:
         start = time.time()
-        prepare(variant, scope)
+        if scope == "proof":
+            proof_model(variant)
+        else:
+            prepare(variant, scope)
         print("{:16} model of {} ({:.0f} s)".format(variant, scope, time.time() - start))
     for name in names:
         for check_name in MUTANTS[name]["checks"]:
