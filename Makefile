@@ -10,7 +10,7 @@ include flow/views.mk
 include tb/tb.mk
 
 .PHONY: ci cases model-test model function early check-floorplan check-cells-place \
-  own-checks signoff
+  own-checks signoff check-views
 
 # reference model and its vectors
 cases:
@@ -39,6 +39,10 @@ check-cells-place: place
 	$(PYTHON) scripts/check_cells.py --until-place
 
 ci: model-test function early check-floorplan
+
+# hand-off views against the routed database
+check-views: views
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB)
 
 # project checks that sign-off does not make
 own-checks: final
