@@ -223,15 +223,21 @@ inject_detection     Four range bins streamed without pause. Bin 0 ``once``     
                      4 clean. REPLAY_COUNT 0x0300 both times. Then 22 bins
                      with ``every`` on beat 5 of all 264 pairs: the spectrum
                      replay count holds at 0xFF (REPLAY_COUNT 0x03FF).
-resets               Four short core resets, each released 0.1 to 2.9 ns        10, 25, 27      Doppler
-                     before a register request rises; a cfg reset with a
-                     request at the first falling edge after it. A core reset
-                     in the middle of a range bin: nothing moves, a read
-                     started in it completes after it, ``run`` is 0. A restart
-                     gives a correct bin and list. A cfg reset while the core
-                     streams, holding a write of CONTROL that must not be
-                     taken, and one that catches a write already in clk_core,
-                     which must complete.
+resets               Core resets with a register request whose first clk_core   10, 25, 27      Doppler
+                     edge lies 2 edges before to 3 edges after the edge that
+                     first samples ``rst_core_n`` high, and cfg resets with a
+                     request at the 1st to 4th clk_cfg falling edge after
+                     ``rst_cfg_n`` rises (Reset cases). A core reset in the
+                     middle of a range bin: nothing moves, a read started in it
+                     completes after it, and every register reads its reset
+                     value. A restart gives a correct bin and list. A cfg reset
+                     while the core streams, holding a write of CONTROL that
+                     must not be taken, and one that catches a write already in
+                     clk_core, which must complete. The settings keep their
+                     values. Then 17 core resets at the 4th to 20th edge after
+                     the last spectrum beat of a range bin, each followed by a
+                     clean bin and REPLAY_COUNT 0 (Mutant 1, checker CFAR
+                     start).
 registers            Every register's value after power-on, unmapped            18              coefficients,
                      addresses, IDENTITY, settings, FAULT_INJECT and CONTROL                    full scale
                      read and write, STATUS bits, table read-back of all 512
@@ -341,6 +347,63 @@ to a port event, but not the cycle in which the event sets the bit or the
 count inside the slice, so the rule and its opposite give the same port
 behaviour. Neither is tested.
 
+Reset cases
+~~~~~~~~~~~
+
+Each reset is applied alone while the slice is busy, and each is followed by
+an access in the first cycle after it ends. All four cases are in the resets
+run.
+
+======================== ============================== ==================================================
+case                     part of the resets run         outcome checked
+======================== ============================== ==================================================
+``rst_core_n`` alone in  The core reset in the middle   No stream handshake output is high from the second
+traffic                  of range bin 0, with pairs in  edge of the reset. A read raised during it
+                         the engines and the DMA inside completes after it with the right data. Every
+                         a pair, and the 17 resets as a register reads its reset value, ``sample_tready``
+                         detection pass starts.         stays low until ``run`` is set, and the next bin
+                                                        gives correct spectra, its list and REPLAY_COUNT
+                                                        0.
+``rst_cfg_n`` alone in   Two cfg resets while range bin ``cfg_ack`` stays low. A CONTROL write raised
+traffic                  2 streams.                     during the reset is not taken, and a write already
+                                                        in clk_core completes there. ``run``, ``mode`` and
+                                                        the settings keep their values, and every beat and
+                                                        the list of the bin arrive as expected.
+access in the first      18 short core resets at the    An IDENTITY read, a STATUS read (0x1) and a
+cycle after              start of the run.              START_BIN write with its read-back complete
+``rst_core_n`` ends                                     normally at each of six landings.
+access in the first      8 short cfg resets after       An IDENTITY read and a START_BIN write with its
+cycle after              those.                         read-back complete normally at each of four
+``rst_cfg_n`` ends                                      landings.
+======================== ============================== ==================================================
+
+Both resets pass a two-flop synchronizer, so a domain leaves reset at the
+second rising edge of its clock that samples the pin high. The register
+request also passes two flops in clk_core, so a request first sampled by
+clk_core at the edge that first samples ``rst_core_n`` high reaches the core
+in its first cycle out of reset. The bench plans these landings as it plans
+the collisions above. It places the release and the request so that the
+request's first clk_core edge comes 2 edges before to 3 edges after the pin's
+(lags -2 to 3), and it fails if either lands elsewhere. At lags -2 and -1 the
+access is made during the reset and must wait for its end.
+
+For clk_cfg, ``rst_cfg_n`` rises 1.0 ns after a rising edge, and the request
+is raised at the 1st to 4th falling edge after that. The third is the first
+cycle after the reset ends. A request raised at the first or second falling
+edge comes while the synchronized reset is still asserted. The master holds
+it, as the four-phase handshake requires, and the bench requires it to be
+taken once the reset ends. The run fails if a request is raised at another
+edge.
+
+The sign-off gatesim check runs these cases on the synthesized and the final
+netlists, from three random starts and from all ones. No final netlist of
+this revision was available, so that check has not been run with them, and
+their gate-level result will come from ``signoff run signoff/lunella_rsp.toml
+--only gatesim`` on the next complete flow run. The resets run now simulates
+482 us (``make bench TB_DIR=build/tb_work``). At the netlist speed of the sign-off run in build folder full_r10b
+(2.3 to 3.1 us of simulated time per second), it will take about three
+minutes for each start.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -406,10 +469,13 @@ no. place                        change
 Formal checks
 ^^^^^^^^^^^^^
 
-``make -C formal/survivors survivors`` checks each of them against the
-original RTL with a miter. A script writes the mutated copy of the RTL under
-build/survivors, so no mutated source is kept. Yosys reads both copies with
-read_slang and flattens them. A flop behind a clock gate becomes a flop with
+``make -C formal/survivors survivors`` checks mutant 25 against the original
+RTL with a miter and proves an invariant of the original for mutant 97 (see
+below). These are the two survivors of the current mutant run. With
+``MUTANTS=cfar_start`` it runs the miter of mutant 1, which found the
+port-visible case that the resets run now covers. A script writes the mutated copy of the RTL under
+build/survivors, or the folder that ``BUILD`` names, so no mutated source is
+kept. Yosys reads both copies with read_slang and flattens them. A flop behind a clock gate becomes a flop with
 an enable on the root clock, because the gate latches ``ENA | SE`` while the
 clock is low. Both copies start from the same arbitrary state, are reset the
 same way and see the same inputs, with ``scan_en`` and ``test_mode`` held at
@@ -427,8 +493,12 @@ nothing, signal correspondence by k-step induction (``scorr``) and ``ind``
 try to prove the miter, and ``pdr`` follows if they do not close. A
 counterexample is replayed into trace.vcd in the check's folder, which
 formal/survivors/trace.py prints cycle by cycle. The target fails on a
-counterexample, an error or an undecided result. It took 13 min 27 s
-on one core and fails, on mutants 1 and 97.
+counterexample, an error or an undecided result, and passes only when every
+check of every mutant is proved. Run as ``make -C formal/survivors survivors
+BUILD=../../build/survivors_r12`` on the two survivors, it passes in about
+1 min 30 s on one core (both proved equivalent). With mutant 1 added
+(build/survivors_work/full, 2 min 46 s) it fails on that mutant's
+counterexample, as it must.
 
 === ============================ ===================== =================================== ==================
 no. miter                        bounded check         unbounded proof                     outcome
@@ -438,10 +508,10 @@ no. miter                        bounded check         unbounded proof          
 1   cfar_detector, after a pass  difference in frame   not run                             counterexample
                                  19
 25  fft_engine (``INVERT`` 1)    none in 20 frames     induction closes with 1 frame       proved equivalent
-97  lunella_rsp                  none in 22 frames     not run                             undecided
-                                 (180 s limit)
-97  invariant of lunella_rsp     none in 76 frames     induction with 4 frames open,       undecided
-                                 (180 s limit)         ``pdr`` undecided after 300 s
+97  invariant of lunella_rsp,    none in 24 frames     induction closes with 2 frames      proved
+    primary part
+97  invariant of lunella_rsp,    none in 24 frames     induction with unique states        proved
+    checker part                                       closes with 16 frames
 === ============================ ===================== =================================== ==================
 
 Run with ``MUTANTS=sample_ready``, the target checks sign-off mutant 110
@@ -494,22 +564,41 @@ list (``expected data 9fc0000000000004 user 00 last 1, got 9fc0000000000004
 user 01 last 1``) and then on the rerun beats (``user 10``), while the
 original passes. The sign-off mutant runs power up with every register at all
 ones (``+verilator+rand+reset+1``), so ``read_count`` starts at 127 and the
-mutant survives there. A power-up state
-cannot be set from the ports, so the case to add uses the core reset:
+mutant survives there. A power-up state cannot be set from the ports, so the
+resets run ends with a case built on the core reset.
 
-* In a Doppler run with both sinks always ready and the DMA holding back the
-  next bin, take the clk_core edge that transfers the last spectrum beat of
-  a range bin's twelfth pair. The checker starts its pass 11 cycles after the
-  compare of that beat (the pass state register, the eight-cycle commit drain
-  and the two-cycle lag), which is the ninth cycle after that edge.
-* Assert ``rst_core_n`` so that it is first sampled low at one of the 7th to
-  15th rising edges after that edge, so that ``core_reset`` first rises in
-  the 9th to 17th cycle. One reset per bin at each edge from the 4th to the
-  20th covers the window with three cycles to spare on either side.
-* After each reset, reload the settings and the table, send one clean range
-  bin and require its list with no ``tuser`` bit and REPLAY_COUNT 0. The
-  mutant fails on the marker beat of that list (``tuser`` 01) and on its
-  rerun (``tuser`` 10).
+With both sinks always ready and the DMA always valid, the run sends range bin
+1 of the Doppler vectors, whose list is empty, and holds the next bin back.
+It takes the clk_core edge that transfers the last spectrum beat of the bin's
+twelfth pair. The checker starts its pass 11 cycles after the compare of that
+beat (the pass state register, the eight-cycle commit drain and the two-cycle
+lag), which is the ninth cycle after that edge. The bench asserts
+``rst_core_n`` so that it is first sampled low at the 4th to the 20th rising
+edge after that edge, one reset per bin. ``core_reset`` then first rises in
+the 6th to 22nd cycle, which covers the settle phase (resets at edges 7 to 15)
+with three cycles to spare on either side. After each reset the bench reloads
+the settings and the table, sets ``run``, sends range bin 0 and requires its
+list with no ``tuser`` bit, then reads REPLAY_COUNT and requires 0.
+
+The mutant was built by hand in a scratch copy of the RTL under
+build/tb_work/mutant_cfar_start, with the checker's detector as a module of
+its own whose line 78 reads ``if (~start) begin``, and with the options of
+``make bench``. Powered up at all ones (``+verilator+rand+reset+1``), as in
+the sign-off mutant runs, it passes the doppler run and fails the resets run.
+The first failures come after the reset on edge 7::
+
+    BENCH FAIL at 143880.630 ns: detection beat at cycle 152903 (detection list
+      of range bin 0, pass 0, beat 4): expected data 9fc0000000000004 user 00
+      last 1, got 9fc0000000000004 user 01 last 1
+    BENCH FAIL at 143905.707 ns: REPLAY_COUNT after a core reset at edge 7 of a
+      detection pass: register 00a reads 00000100, expected 00000000 (mask
+      0000ffff)
+
+The five beats of the rerun (``user 10``) follow as unexpected beats. With the
+error limit raised in a scratch copy of the bench (build/tb_work/planted), the
+mutant fails after the resets on edges 7 to 15 and after no other, which is
+the window the miter gives. The unchanged RTL passes the run from zeros and
+from all ones.
 
 Mutant 25, checker issue stage
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -537,17 +626,81 @@ Mutant 97, engines_idle in stopped
 
 The mutant differs from the original only in the next value of ``stopped``,
 so the two agree at the ports exactly when the original never has every
-other term of ``stopped`` true while an engine is busy. The miter over
-lunella_rsp, with clk_cfg stepping with clk_core, finds no difference in 22
-frames within its 180 s. The invariant was then checked on the original
-alone. The register port is cut at its clk_core outputs, and the data that
-reach the control only through comparisons and detections are left free,
-which leaves 433 flops. No violation shows in 76 frames, induction with four
-frames does not close and ``pdr`` is undecided after 300 s. A busy engine
-with both slots free needs at least one pair in the slice, 128 input beats
-and its seven stages, several hundred cycles beyond the depths reached. The
-result is undecided and mutant 97 remains a survivor. A proof will need
-helper invariants that tie every engine stage to a slot that is not free.
+other term of ``stopped`` true while an engine is busy. This is proved for
+the original in every state that can follow a core reset with ``scan_en``
+and ``test_mode`` at 0. Mutant 97 is therefore equivalent at every port of
+the slice and is set aside as proved.
+
+The proof reads the flattened slice with every memory word as a register of
+its own and the clock gates turned into enables, as for the miters. The
+macros and the butterfly lanes are removed, so their outputs are free. The
+register port at its clk_core outputs, the data that reach the control only
+through comparisons and detections, the core reset, both almost-full flags,
+``cfar_busy``, ``detection_fault``, ``backend_idle``, ``spectrum_empty`` and
+the permit register are cut to free values, which can only add behaviour.
+The claim then needs only ``run``, ``intake_busy``, ``slots_busy``,
+``replay_request`` and ``primary_command_valid`` clear, which is a stronger
+statement than ``stopped`` needs. It is split into two parts. Each is proved
+by k-step induction together with its helper invariants, which are asserted
+and proved with it, and the bounded check from the reset is the base case.
+formal/survivors/stopped.py lists the invariants.
+
+======= ============================ ========================== ========== ===================================
+part    further cuts                 goal                       helper     result
+                                                                invariants
+======= ============================ ========================== ========== ===================================
+primary the checker's ``conflict``,  with the other terms       190        no violation in 24 frames (1.5 s),
+        ``beat_valid`` and ``idle``  clear, the primary is                 induction closes with 2 frames
+                                     idle and was idle in the              (0.7 s)
+                                     last two advancing cycles
+                                     (``idle_0``, ``idle_1``)
+checker the primary's commands,      the checker is idle        53         no violation in 24 frames (10.3 s),
+        the input stall, ``mode``    whenever ``idle_1`` is set            induction with unique states closes
+                                                                           with 16 frames (21.0 s)
+======= ============================ ========================== ========== ===================================
+
+The figures are from ``make -C formal/survivors survivors
+BUILD=build/survivors_work/full``.
+
+The primary part ties every command, sequencer context, pipeline stage,
+serializer entry and compare stage to a loaded slot, and shows that a slot is
+freed only when nothing in flight names it. The case that needs care is the
+cycle after a pair's last beat compares, in which the slot is released and
+``start_next`` could start the same slot again if the engine were ready for a
+new pair. The engine is not ready, because the next pair is then still
+loading or in its first stage. Two counters of advancing cycles, one since
+the last last-stage read and one since the last other read, carry this
+timing. The head pair's last items reach the compare at most 16 cycles after
+its final read, while the next pair needs at least 64 cycles to leave its
+first stage. Further invariants fix the read phases of the last stage, the
+spacing of the last-stage butterflies and the serializer, which never holds
+more than two words.
+
+The checker part keeps two copies of the primary's registers, taken in the
+last two advancing cycles. Every checker register equals the older copy,
+those with a reset value in every cycle and the others while their valid bit
+is set. A checker write-back that conflicts may keep ``result_valid`` set
+until the end of its stall cycle. The step of this induction needs three
+advancing cycles, so it is run with unique states, which rule out stall
+cycles that change nothing. The part assumes that ``mode`` changes only while
+no command is pending or in the delay line and the primary is idle and was
+idle in its last two advancing cycles. The primary part proves exactly this
+as its invariant ``mode_quiet``, because a CONTROL write changes ``mode`` only
+while stopped.
+
+Both parts have been seen to fail on planted faults. With
+``MUTANTS="release_early permit_early"`` the target loads ``release_valid``
+from ``last_beat`` instead of ``pair_done``, so a marked pair frees its slot
+before its replay, and ``checker_last_permit`` from ``permit`` instead of
+``permit_lag``. The induction of the primary part and that of the checker
+part are then open, and the target fails (build/survivors_work/planted).
+
+Without helper invariants no attempt closed. The miter over lunella_rsp found
+no difference in 22 frames within 180 s. The invariant on the original, with
+433 flops, showed no violation in 76 frames, induction with four frames did
+not close and ``pdr`` was undecided after 300 s. ``pdr`` on the cut models of
+the two parts (sby with the abc pdr engine, build/survivors_work/scratch) was
+undecided after 30 min each.
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
@@ -570,24 +723,33 @@ function_r1): bench 16 of 16 items, coverage 100% of 1,269 lines and 533 of
 536 branches, mutants 28 of 30 over all modules and 19 of 20 in control logic
 (one proved equivalent, one set aside as scan-mode only and redrawn).
 
-==================== ======= ==================================================
-run                  result  figure
-==================== ======= ==================================================
-workload             pass    range_cycles 13,072 (limit 13,500)
-doppler              pass    doppler_cycles 6,048
-backpressure seed 1  pass    lists of 39 and 30 detections, range_cycles
-                             13,072 with the DMA always valid
-backpressure seed 2  pass    lists of 30 and 24 detections
-inject_range         pass    REPLAY_COUNT 13
-inject_doppler       pass    FAULT_INJECT written in the cycle ``once`` fires
-inject_detection     pass    REPLAY_COUNT 0x0300 in both parts, then 0x03FF
-resets               pass
-registers            pass
-framing              pass
-fullscale            pass    SATURATION_COUNT 7,905 after one chirp, 0xFFFF
-                             after nine
-mode_change          pass
-==================== ======= ==================================================
+After the reset cases were added, ``make bench TB_DIR=build/tb_work`` passed
+all twelve runs in the times below (wall clock, Verilator 5.046, 17.1 s in
+all against a budget of 40 s for each run). ``signoff run
+signoff/lunella_rsp.toml --only bench,mutants -j 2 --out
+build/tb_work/mutants`` then passed both checks: bench 16 of 16 items with
+18.8 s of RTL simulation, and mutants 29 of 30 over all modules and 19 of 20
+in control logic (one proved equivalent, one set aside and redrawn).
+
+==================== ======= ======== ==================================================
+run                  result  time (s) figure
+==================== ======= ======== ==================================================
+workload             pass    0.8      range_cycles 13,072 (limit 13,500)
+doppler              pass    0.5      doppler_cycles 6,048
+backpressure seed 1  pass    0.9      lists of 39 and 30 detections, range_cycles
+                                      13,072 with the DMA always valid
+backpressure seed 2  pass    1.0      lists of 30 and 24 detections
+inject_range         pass    0.7      REPLAY_COUNT 13
+inject_doppler       pass    1.2      FAULT_INJECT written in the cycle ``once`` fires
+inject_detection     pass    3.7      REPLAY_COUNT 0x0300 in both parts, then 0x03FF
+resets               pass    4.2      482 us simulated, 17 core resets in detection
+                                      passes, REPLAY_COUNT 0 after each
+registers            pass    0.4
+framing              pass    0.3
+fullscale            pass    1.9      SATURATION_COUNT 7,905 after one chirp, 0xFFFF
+                                      after nine
+mode_change          pass    1.5
+==================== ======= ======== ==================================================
 
 In the workload the DMA offered a beat in 9,216 of 19,372 cycles with
 ``sample_tready`` high (0.48), and the last spectrum beats of the three chirps
@@ -608,9 +770,13 @@ Mutants
 
 The three survivors of the last mutant run are analysed under Surviving
 mutants. The checker CFAR's start term (1) changes the ports after a core
-reset in the settle phase of a detection pass, and the case that catches it
-is given there. The checker's issue-stage field (25) is proved equivalent.
-For the ``engines_idle`` term of ``stopped`` (97) the proof is undecided.
+reset in the settle phase of a detection pass, and the resets run now
+catches it. In the sign-off run in build/tb_work/mutants its verdict is
+caught, by test=resets, with the failures quoted under Mutant 1. That run
+leaves two survivors, 25 and 97. The checker's issue-stage field (25) is
+proved equivalent.
+The ``engines_idle`` term of ``stopped`` (97) is proved never to decide the
+next value of ``stopped``, so that mutant is equivalent at the ports.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -643,7 +809,34 @@ one detection beat of the vector file changed        inject_doppler   testbench 
 
 Of the checks added since, the 13,500-cycle limit was seen to fail the
 workload with the slot-head mutant on, and the FAULT_INJECT read-back fails on
-the RTL itself. The other new checks have not been seen to fail.
+the RTL itself.
+
+The reset cases were run the same way, from build/tb_work/planted, a scratch
+build of the unchanged RTL inside a wrapper that plants each fault below when
+its plusarg is given, with a copy of the bench that can move its own reset
+and request by one edge. Each fault failed the resets run as shown, and the
+run passes with none of them.
+
+======================================================== ============================================================
+planted fault                                            first failures in the resets run
+======================================================== ============================================================
+``cfg_rdata`` bit 0 inverted on the access whose request IDENTITY and STATUS read wrong and ``cfg_rdata`` not 0 after
+reaches clk_core with the release of ``rst_core_n``      the START_BIN write, at lag 0 alone
+a false ``cfg_ack`` while ``rst_core_n`` is low          STATUS read wrong at lag -2, then a register access
+                                                         completed while clk_core was in reset
+a request raised at the third clk_cfg falling edge after no ``cfg_ack`` for the IDENTITY read at the third edge, none
+``rst_cfg_n`` rises is ignored                           at the first two
+the release of ``rst_core_n`` 0.94 ns later than         testbench: reset or request not where it was planned
+planned, or the request after a cfg reset one falling
+edge later (bench copy)
+mutant 1 (checker CFAR start), power-up at all ones      marker beat with ``tuser`` 01 and REPLAY_COUNT 0x0100 after
+                                                         the resets on edges 7 to 15
+======================================================== ============================================================
+
+The settings read after the cfg reset and the reset values read after the
+core reset in traffic use the same register check as the REPLAY_COUNT read
+above but have not been seen to fail on their own. The other checks added
+since have not been seen to fail.
 
 Readings of the specification
 -----------------------------

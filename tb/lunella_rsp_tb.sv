@@ -1608,44 +1608,118 @@ module lunella_rsp_tb;
         final_checks(7'b011_0011, 32'h0000_03FF);
     endtask
 
+    // The request is first sampled by the clk_core edge request_lag edges
+    // after the edge that first samples rst_core_n high (before it when
+    // negative), so both pass their synchronizers side by side.
+    task automatic access_after_core_reset(int request_lag, logic write, logic [9:0] addr, logic [31:0] data);
+        realtime fall_time;
+        int request_edge;
+        int release_edge;
+        int ticket;
+        @(posedge clk_core);
+        #0.23 rst_core_n = 1'b0;
+        wait_core(12);
+        plan_request_edge($realtime + 20 * period_ns, fall_time, request_edge);
+        fork
+            begin
+                while (core_cycle < request_edge - request_lag - 1) begin
+                    @(posedge clk_core);
+                end
+                #0.31 rst_core_n = 1'b1;
+                release_edge = core_cycle + 1;
+            end
+            begin
+                #(fall_time - 3.0 - $realtime);
+                issue(write, addr, data, 0, ticket);
+            end
+        join
+        complete(ticket);
+        if (release_edge != request_edge - request_lag || cfg_request_core != request_edge) begin
+            fail($sformatf("testbench: reset released at edge %0d and request raised before edge %0d, planned %0d and %0d",
+                           release_edge, cfg_request_core, request_edge - request_lag, request_edge));
+        end
+    endtask
+
+    // The request is raised at the given clk_cfg falling edge after rst_cfg_n
+    // rises. The third is the first edge after the synchronizer has let the
+    // reset go.
+    task automatic access_after_cfg_reset(int request_edge, logic write, logic [9:0] addr, logic [31:0] data);
+        realtime release_time;
+        realtime late;
+        int ticket;
+        @(posedge clk_cfg);
+        #1.1 rst_cfg_n = 1'b0;
+        repeat (5) @(posedge clk_cfg);
+        #1.0 rst_cfg_n = 1'b1;
+        release_time = $realtime;
+        repeat (request_edge - 1) @(negedge clk_cfg);
+        #0.5;
+        issue(write, addr, data, 0, ticket);
+        complete(ticket);
+        late = cfg_request_time - release_time - (4.0 * request_edge - 3.0);
+        if (late > 0.01 || late < -0.01) begin
+            fail($sformatf("testbench: request raised %0.3f ns after rst_cfg_n rose, planned at falling edge %0d",
+                           cfg_request_time - release_time, request_edge));
+        end
+    endtask
+
+    // A core reset sampled low at the given edge after the last spectrum beat
+    // of a range bin, as the detection pass starts, must leave nothing behind:
+    // the next bin gives a clean list and no replay or rerun is counted.
+    task automatic reset_in_detection_pass(int reset_edge, int start_bin);
+        int pairs = spectrum_last_cycles.size() + PAIRS;
+        int last_edge;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            send_pair(DOPPLER, PAIRS + pair, CLEAN);
+        end
+        while (spectrum_last_cycles.size() < pairs) begin
+            @(posedge clk_core);
+        end
+        last_edge = spectrum_last_cycles[pairs - 1];
+        while (core_cycle < last_edge + reset_edge - 2) begin
+            @(posedge clk_core);
+        end
+        reset_core();
+        start(1'b1);
+        send_bin(0, start_bin, CLEAN);
+        wait_outputs();
+        reg_expect(REPLAY_COUNT, 32'd0, 32'hFFFF,
+                   $sformatf("REPLAY_COUNT after a core reset at edge %0d of a detection pass", reset_edge));
+    endtask
+
     task automatic test_resets();
         int start_bin = int'(settings[3]);
         int ticket;
         int beats;
         realtime release_time;
-        realtime lead [0:3] = '{0.1, 1.0, 1.9, 2.9};
-        time_limit_ns = 90000.0;
+        time_limit_ns = 700000.0;
 
         // an access in the first cycles after a core reset ends
-        for (int k = 0; k < 4; k++) begin
-            @(posedge clk_core);
-            #0.23 rst_core_n = 1'b0;
-            wait_core(12);
-            @(negedge clk_cfg);
-            #(4.0 - lead[k]) rst_core_n = 1'b1;
-            if (k % 2 == 0) begin
-                issue(1'b0, IDENTITY, '0, 0, ticket);
-                complete(ticket);
-                if (cfg_result !== IDENTITY_VALUE) begin
-                    fail($sformatf("IDENTITY reads %h right after a core reset", cfg_result));
-                end
-            end else begin
-                issue(1'b1, START_BIN, 32'h30 + 32'(k), 0, ticket);
-                complete(ticket);
-                reg_expect(START_BIN, 32'h30 + 32'(k), 32'hFF, "START_BIN written right after a core reset");
+        for (int lag = -2; lag <= 3; lag++) begin
+            access_after_core_reset(lag, 1'b0, IDENTITY, '0);
+            if (cfg_result !== IDENTITY_VALUE) begin
+                fail($sformatf("IDENTITY reads %h with the request %0d edges after the core reset", cfg_result, lag));
             end
+            access_after_core_reset(lag, 1'b0, STATUS, '0);
+            if (cfg_result !== 32'h0000_0001) begin
+                fail($sformatf("STATUS reads %h with the request %0d edges after the core reset", cfg_result, lag));
+            end
+            access_after_core_reset(lag, 1'b1, START_BIN, 32'h30 + 32'(lag + 2));
+            reg_expect(START_BIN, 32'h30 + 32'(lag + 2), 32'hFFFF_FFFF,
+                       $sformatf("START_BIN written %0d edges after the core reset", lag));
         end
         expect_status(7'b000_0001, "STATUS after the core resets");
 
-        // an access in the first cycle after a cfg reset ends
-        @(posedge clk_cfg);
-        #1.1 rst_cfg_n = 1'b0;
-        repeat (5) @(posedge clk_cfg);
-        #1.0 rst_cfg_n = 1'b1;
-        issue(1'b0, IDENTITY, '0, 0, ticket);
-        complete(ticket);
-        if (cfg_result !== IDENTITY_VALUE) begin
-            fail($sformatf("IDENTITY reads %h right after a cfg reset", cfg_result));
+        // an access in the first cycles after a cfg reset ends
+        for (int request_edge = 1; request_edge <= 4; request_edge++) begin
+            access_after_cfg_reset(request_edge, 1'b0, IDENTITY, '0);
+            if (cfg_result !== IDENTITY_VALUE) begin
+                fail($sformatf("IDENTITY reads %h with the request at edge %0d after the cfg reset",
+                               cfg_result, request_edge));
+            end
+            access_after_cfg_reset(request_edge, 1'b1, START_BIN, 32'h40 + 32'(request_edge));
+            reg_expect(START_BIN, 32'h40 + 32'(request_edge), 32'hFFFF_FFFF,
+                       $sformatf("START_BIN written at edge %0d after the cfg reset", request_edge));
         end
 
         // core reset alone in the middle of a range bin, asserted between edges
@@ -1671,8 +1745,7 @@ module lunella_rsp_tb;
             fail($sformatf("the access started in the core reset gave %h at %0.3f ns", cfg_result, cfg_ack_time));
         end
         wait_core(200);
-        reg_expect(CONTROL, 32'd0, 32'h1, "CONTROL.run after the core reset");
-        expect_status(7'b000_0001, "STATUS after the core reset");
+        check_reset_values("after a core reset in traffic");
         dma_flush();
 
         // restart at a range-bin boundary, with a fresh range tag
@@ -1697,6 +1770,9 @@ module lunella_rsp_tb;
         if (cfg_result[1:0] !== 2'b11) begin
             fail($sformatf("CONTROL reads %h after the cfg reset, not run in Doppler mode", cfg_result));
         end
+        for (int i = 0; i < 4; i++) begin
+            reg_expect(RANGE_SCALE + 10'(i), settings[i][31:0], 32'hFFFF_FFFF, "setting after the cfg reset");
+        end
 
         // an access already in clk_core when clk_cfg goes into reset completes there
         issue(1'b1, FAULT_INJECT, 32'h00AB_2D04, 0, ticket);
@@ -1709,8 +1785,16 @@ module lunella_rsp_tb;
         complete(ticket);
         reg_expect(FAULT_INJECT, 32'h00AB_2D04, 32'h00FF_3F07, "FAULT_INJECT written across a cfg reset");
         reg_write(FAULT_INJECT, 32'd0);
-
         wait_outputs();
+        stop();
+
+        // core resets as the detection pass of a range bin starts
+        dma_rate = 1000;
+        start(1'b1);
+        for (int reset_edge = 4; reset_edge <= 20; reset_edge++) begin
+            reset_in_detection_pass(reset_edge, start_bin);
+        end
+        dma_rate = 500;
         stop();
         final_checks(7'b000_0001, 32'd0);
     endtask

@@ -2,11 +2,13 @@ PYTHON ?= python3
 BUILD ?= ../../build/survivors
 export SURVIVORS_BUILD := $(abspath $(BUILD))
 
-# the three survivors of the sign-off mutant run; set MUTANTS=sample_ready
-# to see the checks fail on a mutant that the bench kills, and
-# MUTANTS="release_early permit_early" to see the stopped proofs fail on
-# planted faults
-MUTANTS ?= cfar_start issue_stage engines_idle
+# the survivors of the sign-off mutant run, both proved equivalent at the ports;
+# MUTANTS=cfar_start gives the port-visible case of the checker CFAR start
+# mutant, which the resets run of the testbench now kills; MUTANTS=sample_ready
+# shows the checks fail on a mutant that the bench kills, and
+# MUTANTS="release_early permit_early" shows the stopped proofs fail on planted
+# faults
+MUTANTS ?= issue_stage engines_idle
 
 .PHONY: survivors clean
 
