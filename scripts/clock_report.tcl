@@ -78,7 +78,13 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] { read_liberty $file }
+    # the kit ships two releases of SIMPLE_RVT_FF; the flow and sign-off read the older one
+    set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]]
+    if {![llength $files]} {
+      puts "clock_report: FAIL: no $group $vt library at $process"
+      exit 1
+    }
+    read_liberty [lindex $files 0]
   }
 }
 if {![file exists $odb]} {

@@ -74,3 +74,16 @@ reason = "held words of the register port, stable from request to acknowledge an
 # are above their stated figure already.
 [power]
 macro_mw.fakeram_256x128 = 1.14
+
+# hand-off views that a rebuild reproduces exactly; GDS, SPEF and the netlist are built only
+[[rebuilt]]
+committed = "views/lunella_rsp.lef"
+built = "build/views/lunella_rsp.lef"
+
+[[rebuilt]]
+committed = "views/lunella_rsp_*.lib"
+built = "build/views/lunella_rsp_*.lib"
+
+[[rebuilt]]
+committed = "views/lunella_rsp_*.sdc"
+built = "build/views/lunella_rsp_*.sdc"
