@@ -15,7 +15,8 @@ VIEWS_FROM names another folder holding 6_final.odb and 6_final.gds, and
 VIEWS_DIR another output folder, as in ``make views
 VIEWS_FROM=build/r10/results/asap7/lunella_rsp/base VIEWS_DIR=build/views_work``.
 Each OpenROAD session leaves its script and log in the work/ folder of
-VIEWS_DIR.
+VIEWS_DIR. The LEF, Liberty and SDC files of run r12 are also committed under
+views/.
 
 .. list-table::
    :header-rows: 1
@@ -68,51 +69,163 @@ Pins
 ----
 
 Every stream pin is on the long south edge, in the DMA's order from west to
-east. Within a stream the data bits come first, bit 0 westmost.
+east. Within a stream the data bits come first, bit 0 westmost. The south pins
+are on M5 at a pitch of 0.96 to 1.008 um, with a gap of about 9 um between
+streams. Positions are the pin centres in the LEF of run r12, measured from
+the west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 70 10
+   :widths: 14 58 10 18
 
    * - stream
      - pins, west to east
      - count
+     - x (um)
    * - sample
      - sample_tdata[63:0], sample_tlast, sample_tvalid, sample_tready
      - 67
+     - 6.01 to 71.77
    * - spectrum
      - spectrum_tdata[63:0], spectrum_tuser[1:0], spectrum_tlast,
        spectrum_tvalid, spectrum_tready
      - 69
+     - 80.75 to 148.48
    * - detection
      - detection_tdata[63:0], detection_tuser[1:0], detection_tlast,
        detection_tvalid, detection_tready
      - 69
+     - 157.50 to 225.23
 
 The west edge carries the register port (77 pins), ``fault``, the scan and test
-pins (18) and the clocks and resets (4), 100 in all. They stand below the
-macro row, which fills the north side of the die. The north and east edges have
-no pins. The south pins are on M5 and the west pins on M4, each 0.024 um wide
-and reaching 0.084 um into the die. The abstract gives each pin's position.
+pins (18) and the clocks and resets (4), 100 in all, on M4 at a pitch of 0.528
+to 0.576 um. They stand between 6.01 and 60.83 um from the south edge, below
+the macro row, which fills the north side of the die. On this edge the highest
+bit of a bus is southmost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 30
+
+   * - pins, south to north
+     - count
+     - y (um)
+   * - cfg_rdata[31:0]
+     - 32
+     - 6.01 to 23.15
+   * - cfg_wdata[31:0]
+     - 32
+     - 23.72 to 40.91
+   * - cfg_addr[9:0]
+     - 10
+     - 41.44 to 46.43
+   * - cfg_write, cfg_req, cfg_ack
+     - 3
+     - 46.96 to 48.11
+   * - rst_cfg_n, clk_cfg, rst_core_n, clk_core
+     - 4
+     - 48.64 to 50.32
+   * - fault
+     - 1
+     - 50.84
+   * - scan_out[7:0]
+     - 8
+     - 51.42 to 55.26
+   * - scan_in[7:0]
+     - 8
+     - 55.84 to 59.72
+   * - test_mode, scan_en
+     - 2
+     - 60.25 to 60.83
+
+The north and east edges have no pins. Every pin is one rectangle, 0.024 um
+wide and reaching 0.084 um into the die. The abstract gives each pin's exact
+position, and ``make check-views`` holds it to the routed database.
 
 Routing and power grid
 ----------------------
 
 Signals inside the macro use M1 to M7. The abstract has one obstruction on each
 of M1 to M9, and on the threshold-voltage layers, over the extent of the
-layout, from the origin to 230.148 x 152.860 um in run r10. The top therefore
-routes around the macro and not across it. The strip of 1.08 um between that
-extent and the outline along the north and east edges holds no shape of the
-macro.
+layout, from the origin to 230.148 x 152.879 um in run r12. The top therefore
+routes around the macro and not across it. The strips between that extent and
+the outline, 1.08 um along the east edge and 1.021 um along the north edge,
+hold no shape of the macro.
 
-The power grid uses straps on M8 (horizontal) and M9 (vertical) for the two
-supply nets, VDD and VSS, with via stacks down to the cell rails and the SRAM
-power pins. The M9 straps are the supply pins of the abstract. In the views of
-run r10 there are 23 for each net, 0.8 um wide, one every 10 um for each net,
-ending 1.04 to 1.07 um inside the outline. The top's grid must join every strap
-of both nets. The limit of 2.5% static drop per rail applies inside the macro,
-so the drop in the top's grid comes on top of it. The power at the workload
-comes from the routed run and is recorded in runs/.
+The cell rails run on M1 and again on M2 above them, joined by V1 along their
+length. The block's supply pins are vertical M9 straps, 0.8 um wide, with VDD
+and VSS alternating every 2.5 um, so each net has a strap every 5 um. Every
+rail has a via stack from M2 to the M9 strap of its own net wherever the two
+cross, and the SRAM supply bars on M4 reach the straps the same way. M8 straps,
+0.12 um wide, lie between two rails every 19.98 um per net and tie the M9
+straps of a net together. They are covered by the M8 obstruction and are not
+pins.
+
+====== ======= ============================== ===========================
+net    straps  strap centres, x (um)          y (um)
+====== ======= ============================== ===========================
+VSS    46      3.08 to 228.08, every 5 um     1.040 to 152.829 or 152.860
+VDD    45      5.58 to 225.58, every 5 um     1.071 to 152.829
+====== ======= ============================== ===========================
+
+The straps are those of the LEF and the routed database of run r12. The top's
+grid must join every strap of both nets, because the block's drop below is
+computed with every strap held at the supply.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power below is sign-off's figure on the workload run (test=workload, mode
+``func``, TT, 0.70 V, 51.9 us of activity) of run r12, sign-off full_r12_record.
+The block has one supply, so VDD carries the whole 61.6 mW, 88.0 mA on
+average, and VSS returns the same current.
+
+=================================== ========
+part                                power
+=================================== ========
+clock network                       7.70 mW
+sequential cells                    8.23 mW
+combinational cells                 10.34 mW
+SRAM macros                         35.37 mW
+total                               61.63 mW
+=================================== ========
+
+Sign-off takes each macro's Liberty power at the workload and adds
+``power.macro_mw`` of signoff/lunella_rsp.toml on top. The SRAM Liberty views
+give 2.86 mW per clock pin with the clock running in every cycle. Only the
+256 x 128 gets an addition, 1.14 mW, which raises it to the stated 4 mW. The
+other macros are above their stated figures already, and the two-port counts
+its figure once for each of its two clock pins.
+
+======================== ===================================== ===== ======== ============
+macro                    instances                             count stated   sign-off each
+======================== ===================================== ===== ======== ============
+fakeram_256x128          working banks, retained buffer        5     4 mW     4.14 mW
+fakeram_256x64           coefficient table                     1     2.5 mW   2.99 mW
+fakeregfile_64x64        Doppler sums (u_primary_sums,         2     2 mW     5.85 mW
+                         u_checker_sums)
+======================== ===================================== ===== ======== ============
+
+The static drop inside the block, with every M9 strap held at the ideal supply
+and the power above, is (run r12, sign-off full_r12_record):
+
+====== =============== ================================= ====================
+rail   worst drop      worst node                        worst cell-rail node
+====== =============== ================================= ====================
+VDD    13.5 mV (1.93%) u_primary_sums and u_checker_sums 5.8 mV
+VSS    9.2 mV (1.31%)  u_primary_sums and u_checker_sums 3.2 mV
+====== =============== ================================= ====================
+
+The two-port sums macros at (40.58, 34.90) and (190.58, 34.90) um draw their
+current through a few M4-to-M9 stacks, so they take the worst node on both
+rails. The limit is 2.5% per rail (17.5 mV) for the block's own drop.
+
+The drop in the SoC's grid, from its supply to the macro's straps, adds to
+the block's drop. The block is allowed 2.5% per rail on its own, so the SoC's
+grid must stay within the SoC's total allowance for a cell, less 2.5%, at
+every strap of this macro. The SoC should budget the block's whole 2.5%,
+because the measured 1.93% on VDD and 1.31% on VSS hold for the workload
+only.
 
 Clocks
 ------
@@ -132,11 +245,29 @@ clocks is synchronized inside, so the top needs no relation between them in
 The clock tree inside the macro delays each clock from its pin to the
 registers. The top must bring clk_core and clk_cfg to the macro pins early by
 this insertion delay, so that the macro's registers are clocked with the top's
-own. The insertion delay of each clock at each corner is taken from the routed
-sign-off run (the ``clock_latency_ns`` figure) and recorded in runs/. Each
-timing model also gives the shortest and the longest insertion delay of each
-clock (``min_clock_tree_path`` and ``max_clock_tree_path``), and each SDC file
-states the mean arrival that its port delays include.
+own. For run r12 the table gives the mean arrival over all registers
+(``clock_arrival`` figures of sign-off full_r12_record) and the earliest and
+latest arrival at the port registers, those that launch or capture at a pin
+(scripts/clock_report.tcl on the routed database with the SPEF of each
+corner).
+
+====== ===================== ===================== ============= ===================== =====================
+corner clk_core mean         clk_core port         port offset   clk_cfg mean          clk_cfg port
+                                                   (clk_core)
+====== ===================== ===================== ============= ===================== =====================
+SS     364.4 ps              346.3 to 403.5 ps     39.1 ps       130.1 ps              128.8 to 131.3 ps
+TT     269.9 ps              259.6 to 298.5 ps     28.7 ps       95.5 ps               94.5 to 97.1 ps
+FF     217.7 ps              210.2 to 241.0 ps     23.3 ps       76.4 ps               75.1 to 78.2 ps
+====== ===================== ===================== ============= ===================== =====================
+
+The port offset is the largest distance of a port register from the mean,
+against a limit of 47 ps (5% of the period). The port budgets below count from
+the mean, and sign-off holds every port register within this window. Sign-off's
+``port_skew_ns`` figure of 44.4 ps comes from ``shift`` at SS, where 1,047
+clk_core registers count as port registers (352 in ``func``) and the limit is
+250 ps. Each timing model also gives the shortest and the longest insertion
+delay of each clock (``min_clock_tree_path`` and ``max_clock_tree_path``), and
+each SDC file states the mean arrival that its port delays include.
 
 Port budgets
 ------------
@@ -242,11 +373,18 @@ give them no hold check.
 
 The model holds one clock-to-output per edge, the latest. A hold check at the
 top on a path from the macro's outputs therefore reads optimistic. On the views
-of run r10 the earliest arrival at an output came up to 178 ps before the
-model's at SS (``cfg_ack``, through the clk_cfg reset synchronizer), 114 ps
-before it at TT and 85 ps at FF (``spectrum_tvalid``). Hold on those paths must
-be timed flat, with lunella_rsp.v and the SPEF of the corner, or with that
-margin.
+of run r12 the earliest arrival at an output came up to 172.3 ps before the
+model's at SS, 116.8 ps at TT and 85.5 ps at FF, each on ``spectrum_tvalid``
+(scripts/check_views.py). Hold on those paths must be timed flat, with
+lunella_rsp.v and the SPEF of the corner, or with that margin.
+
+The clock-to-output of ``fault`` reads early in the model. Its port buffer
+drives 18.1 fF of wire, which the model lumps onto the driver, while flat
+timing sees it as RC. On the views of run r12 flat timing gives ``fault``
+6.6 ps later than the model at SS, 7.3 ps at TT and 8.2 ps at FF
+(scripts/check_views.py). A setup check at the top on ``fault`` must add
+this, or time the path flat. Every other output agrees with flat timing
+within 5 ps.
 
 The model also keeps a hold arc from ``scan_in[0]`` to clk_cfg, where chain 0
 begins on clk_cfg flops, although ``func`` gives clk_core to clk_cfg no hold
@@ -268,11 +406,12 @@ nearest the mean arrival, named with ``-reference_pin`` through a helper of the
 sign-off installation. The delivered files give each delay as a number
 instead. An input delay is the budget plus the mean arrival of its clock at
 that corner, and an output delay is the budget minus it, so a minimum output
-delay is negative. A comment at the head of each file gives the arrival of each clock.
-For example, lunella_rsp_func_ss.sdc of run r10 sets 737.9769 ps on
-``sample_tdata``, which is 380 ps plus the mean clk_core arrival of
-357.9769 ps. The files source nothing and name no register of the layout, and
-there is one per corner because the arrival differs between corners.
+delay is negative. A comment at the head of each file gives the arrival of
+each clock. For example, lunella_rsp_func_ss.sdc of run r12 sets a maximum
+input delay of 744.3889 ps on ``sample_tdata``, which is 380 ps plus the mean
+clk_core arrival of 364.3889 ps, and a minimum of 364.3889 ps. The files
+source nothing and name no register of the layout, and there is one per
+corner because the arrival differs between corners.
 
 Sign-off reads constraints/, not these files. It takes the reference
 register's arrival late for a maximum delay and early for a minimum delay, and
@@ -314,11 +453,10 @@ setup, hold     1 ps       same timer and parasitics as the model, so only
                            the five decimals of the Liberty text differ
 clock-to-output 5 ps       the model lumps the net from the port driver to
                            the pin onto the driver, and the flat timing sees
-                           it as RC (``fault``, with 17 fF of wire, reads
-                           4.2 ps later flat at SS)
+                           it as RC
 =============== ========== ===================================================
 
-Results on the database of run r10:
+Results on the views of run r12:
 
 .. list-table::
    :header-rows: 1
@@ -326,44 +464,46 @@ Results on the database of run r10:
 
    * - run
      - result
-   * - ``make views VIEWS_FROM=build/r10/results/asap7/lunella_rsp/base
-       VIEWS_DIR=build/views_work``, then ``python3 scripts/check_views.py
-       --views build/views_work --odb
-       build/r10/results/asap7/lunella_rsp/base/6_final.odb --jobs 2``
-     - pass with 836 arcs compared at each corner. Setup and hold agree
-       within 0.01 ps, clock-to-output within 4.2 ps at SS (``fault``),
-       3.7 ps at TT and 4.1 ps at FF. The LEF has 205 signal pins on the
-       south edge on M5 and 100 on the west edge on M4.
-   * - the same on build/views_work_bad, a copy in which the SS setup arc of
-       ``sample_tdata[0]`` (rise) is 30 ps larger and ``cfg_ack`` is moved
-       from the west edge to the south edge, with ``--corners ss``
-     - fail with exit 1, reporting both differences (+30.00 ps against
-       1.0 ps, and the pin on the south side against the west side in the
-       database)
-   * - a copy without lunella_rsp_tt.lib, and one with a line of text added
-       inside a timing group of lunella_rsp_tt.lib
-     - fail with exit 1, naming the missing file and the line that can't be
-       read
+   * - ``make views``, then ``python3 scripts/check_views.py --views
+       build/views --odb
+       build/flow/results/asap7/lunella_rsp/base/6_final.odb --jobs 1``
+       (log in build/r12_check_views.log)
+     - fail with 6 differences. 836 arcs were compared at each corner.
+       Setup and hold agree within 0.01 ps. The clock-to-output arcs of
+       ``fault`` (rise and fall) read 6.1 to 6.6 ps later flat than in the
+       model at SS, 7.1 to 7.3 ps at TT and 7.9 to 8.2 ps at FF, beyond the
+       5 ps tolerance, and every other output is within it. The LEF has 205
+       signal pins on the south edge on M5 and 100 on the west edge on M4,
+       as in the database, and the SDC files stand alone.
+
+The script was shown to fail, with exit 1, on damaged copies of run r10's
+views: a setup arc 30 ps larger, a pin moved from the west edge to the south
+edge, a missing Liberty file and a line of text added inside a timing group.
 
 Rebuilt views and checksums
 ---------------------------
 
-Two builds from the database of run r10, into build/views_work and
-build/views_work_2, gave byte-identical LEF, Liberty, netlist and SDC files,
-and the netlist is equal to the flow's 6_final.v. write_sdc is run with
-``-no_timestamp``, and the other writers put no date in their files. The GDS is
-a copy of the flow's, and each SPEF carries the date of its extraction, so
-these are identified by size and SHA-256. ``make views-sums`` prints them for
-the views in VIEWS_DIR. For the views of run r10 (``make views-sums
-VIEWS_FROM=build/r10/results/asap7/lunella_rsp/base VIEWS_DIR=build/views_work``):
+write_sdc is run with ``-no_timestamp``, and the other writers put no date in
+their files, so a rebuild from the same database gives byte-identical LEF,
+Liberty, netlist and SDC files. This was shown on run r10's database, where two
+builds into separate folders agreed byte for byte. Sign-off compares the
+committed LEF, Liberty and SDC files in views/ with those that ``make views``
+writes into build/views (``[[rebuilt]]`` in signoff/lunella_rsp.toml). For
+run r12 the ten files agree (sign-off full_r12_record), and the netlist equals
+the flow's 6_final.v.
+
+The GDS is a copy of the flow's 6_final.gds, and each SPEF carries the date of
+its extraction, so these are identified by size and SHA-256. ``make
+views-sums`` prints them for the views in VIEWS_DIR. For the views of run r12
+in build/views:
 
 ==================== =========== ================================================================
 file                 bytes       sha256
 ==================== =========== ================================================================
-lunella_rsp.gds      106019468   f27424372de788f36ff40116be2fc6161a1d3ba97ff59c343cbfe3bc2b2dfc34
-lunella_rsp_ss.spef  121789016   35f6bbe94fc546d4aa8c6d1a1e17ee4ba38abb1a2f23dbf9a7314cccfbcd7d5c
-lunella_rsp_tt.spef  121789016   e162ffb2fb4ebdea2efc74f746bdc80e137f91ed037277165d95a626639fde74
-lunella_rsp_ff.spef  121789016   ff37f686f41a6be05e2a0df63bfed52570c4833853d896d2ad4770b4d27fe062
+lunella_rsp.gds      114465360   0b6676bb55dc9e25cfa63e378b10574006c3a14a9200bb2f148300cc60cd7100
+lunella_rsp_ss.spef  109904874   4a9baf49c10d595f747efcb1ec54e4a5fc1daab6d55d51d6b6050fcb10e47995
+lunella_rsp_tt.spef  109904874   eac0c74307e64f77d8e1352fa61acce40a433ac1b2910f4c9d1f86c1c0246639
+lunella_rsp_ff.spef  109904874   0e95e9be3a4e160c1e1b57e354347f12d548da5ef180766d4e23195c39610ab0
 ==================== =========== ================================================================
 
 Resets
@@ -394,10 +534,27 @@ cycles, and it can wait through a whole core reset, so a bus bridge in front of
 the port must not time out early. interface.rst gives the protocol, the
 registers and the outcome of every collision.
 
+Start-up and run control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 Settings and the coefficient table can be written only while
-``STATUS.stopped`` is 1. A start-up loads the table and the settings, then
-sets ``CONTROL.run``. A mode change clears ``run``, waits for ``stopped``,
-writes ``CONTROL.mode`` and sets ``run`` again.
+``STATUS.stopped`` is 1. A write at any other time is ignored and sets
+``STATUS.write_refused``. The slice is brought up as follows:
+
+#. Run both clocks and hold ``rst_core_n`` and ``rst_cfg_n`` low across at
+   least two rising edges of their clocks. The resets can be released in
+   either order.
+#. Read ``IDENTITY`` (0x4C52_0002) and ``STATUS``, which reads 0x1
+   (``stopped``) once the core is out of reset.
+#. Write the coefficient table, the low half of each word before its high
+   half, and the settings ``RANGE_SCALE``, ``DOPPLER_SCALE``, ``CFAR_SCALE``,
+   ``START_BIN`` and ``CONTROL.mode``.
+#. Set ``CONTROL.run``, then start the DMA.
+
+To stop, software clears ``run`` and waits for ``STATUS.stopped``. The pairs
+already loaded are finished and sent before ``stopped`` rises. A mode change
+clears ``run``, waits for ``stopped``, writes ``CONTROL.mode`` and sets
+``run`` again.
 
 Streams and the DMA
 -------------------
@@ -413,6 +570,11 @@ DMA model:
 * The detection sink takes the lists without long back-pressure.
 
 Longer back-pressure only slows the slice. The stall keeps the data correct.
+On the workload run of the testbench the DMA offered a beat in 9,216 of the
+19,372 cycles with ``sample_tready`` high (0.48), and a chirp took 13,072
+cycles (12.3 us, ``range_cycles`` in sign-off full_r12_record). The cycle
+model gives 13,216 cycles per chirp with the DMA at exactly 0.32
+(doc/model.rst).
 
 Range spectra leave in bit-reversed bin order. The SoC writes them to memory
 so that the DMA can send, for each range bin, the 128 chirps of every two
@@ -435,10 +597,12 @@ Fault handling
 
 ``fault`` comes from a register on clk_core and stays high until the core
 reset, so the SoC's safety controller can synchronize it into its own domain.
-It rises at most four clk_core cycles after the checker's mismatching beat
-leaves its engine in a replay or a rerun. The pair or list that faulted is
-still sent, with both ``tuser`` bits on its last beat, and processing goes on.
-Its data must be treated as invalid. ``STATUS.fault`` reads the same bit.
+It rises at most four clk_core cycles (3.8 ns) after the checker's mismatching
+beat leaves its engine in a replay or a rerun, and the checker runs two cycles
+behind the primary. The SoC's synchronizer adds its own latency to this. The
+pair or list that faulted is still sent, with both ``tuser`` bits on its last
+beat, and processing goes on. Its data must be treated as invalid.
+``STATUS.fault`` reads the same bit.
 
 A single mismatch is corrected by the replay and is not a fault. It is
 reported by ``STATUS.spectrum_mismatch``, ``STATUS.detection_mismatch`` and
@@ -452,23 +616,78 @@ rises, which then needs a core reset.
 Safety mechanism limits
 -----------------------
 
-The comparators see differences between the two engines only. The retained
-buffer, the coefficient table, the packer, the register port and the output
-FIFOs are common to both copies, and a fault in them is not detected. The
-output beats are the primary's. The SoC must cover these parts by other
-means. The coefficient table, for example, can be read back through the
+``fault`` covers what differs between the two engines: the butterfly lanes,
+the working banks, the magnitude and integration with the Doppler sums
+macros, and CFAR, as seen in the spectrum beats and the detection lists. The
+retained buffer, the coefficient table, the packer, the register port and the
+output FIFOs are common to both copies, and a fault in them is not detected.
+The output beats are the primary's. The clocks, the resets and the stall are
+also common, so a fault that halts both engines raises no mismatch. The SoC
+must cover these parts by other means, for example a timeout on the spectrum
+output of each chirp. The coefficient table can be read back through the
 register port while the slice is stopped.
 
 Test
 ----
 
 Scan uses ``scan_en``, ``test_mode`` and eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``, balanced within 10%. Every flop except those of the reset
-synchronizers is a scan flop. Shift runs at 200 MHz with both clocks driven
-from one tester edge, and the top must bring that edge to both clock pins
-together, because shift is timed with the two clocks as one domain. A lockup
-latch sits where a chain passes from clk_cfg to clk_core flops. The clock gates
-pass the clock while ``scan_en`` is 1, and the SRAM enables are held off, so
-shift writes no memory. ``test_mode`` connects both reset pins straight to the
-reset nets. The SRAMs are outside the chains. Only ``func`` and ``shift`` are
-timed in sign-off.
+``scan_out[7:0]``. Every flop except those of the reset synchronizers is a
+scan flop. Shift runs at 200 MHz with both clocks driven from one tester edge,
+and the top must bring that edge to both clock pins together, because shift is
+timed with the two clocks as one domain. The clock gates pass the clock while
+``scan_en`` is 1, and the SRAM enables are held off, so shift writes no
+memory. ``test_mode`` connects both reset pins straight to the reset nets. The
+SRAMs are outside the chains.
+
+The chains of run r12, as the flow reports them in scan_chains.txt and as
+scripts/scan_shift.py simulated them through 6_final.v, are:
+
+======== ========= ======================================================
+chain    flops     note
+======== ========= ======================================================
+0        1,566     starts on the 79 clk_cfg flops, then one lockup latch
+                   (``scan_lockup_0``) before the clk_core flops
+1 to 6   1,566     clk_core flops
+7        1,565     clk_core flops, ``scan_out[7]`` gives the inverse of the
+                   bit shifted in
+======== ========= ======================================================
+
+A full load takes 1,566 shift cycles (7.8 us at 200 MHz). The pattern
+generator must take the inversion of chain 7 into account. Only ``func`` and
+``shift`` are timed in sign-off, so capture in test mode has no timing of its
+own.
+
+Checks not run, estimated or failed
+-----------------------------------
+
+The following checks of run r12 did not run, rest on an estimate or failed.
+The sign-off rows are those of sign-off full_r12_record.
+
+============================== ============================================================
+check                          status and reason
+============================== ============================================================
+timing through the SRAMs       estimate. The SRAM timing views are typical only, so SS and
+                               FF read the TT macro arcs.
+SRAM power, IR drop            estimate. The macros' power is their typical Liberty
+                               figure, raised for the 256 x 128 to the stated 4 mW.
+glitch power                   not included. The activity comes from a simulation without
+                               cell delays.
+antenna                        not run. The kit has no antenna rules and no diode cell,
+                               so the flow skips antenna repair.
+DRC                            the kit's deck ran on 77 of the die's 384 windows. The
+                               49,850 markers in 17 rules that stock blocks also break
+                               are not judged, and the SRAMs are black boxes taken as
+                               their LEF pins.
+LVS                            connectivity only. ASAP7 has no LVS deck, so the GDS's
+                               metal and vias were traced to the cells' pins and no
+                               device was extracted.
+parasitics per corner          one set of RC rules, so SS, TT and FF use the same
+                               parasitics.
+equivalence                    with ``scan_en`` at 0. The scan path is checked by the
+                               shift simulation instead.
+clock-domain crossings         structure only. Pulse widths and data stability are left
+                               to the testbench.
+hand-off views                 fail. scripts/check_views.py finds the clock-to-output of
+                               ``fault`` up to 8.2 ps later flat than in the model,
+                               against 5 ps (Timing models).
+============================== ============================================================

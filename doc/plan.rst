@@ -421,8 +421,13 @@ only for flops on an ungated clock, so every gated branch is one gate deep,
 because gates in series made the tree builder pad the register branch by about
 200 ps (runs/r04b_cts_nested_gates.rst). The tree is built of BUFx12 with its
 wires estimated on M5. The SRAM clock pins are taken off the tree builder's
-macro branch and hang on leaves of the register tree, so that the macros are
-clocked with their neighbouring flops. ``scan_en`` is held constant in both
+macro branch, and each gets a copy of the nearest register leaf buffer,
+placed beside the pin and fed from that buffer's own input, so that the
+macros are clocked at the leaf level through a short wire. A leaf whose sinks
+and buffer spread over more than 30 um is split into groups of at most 20 um,
+and each group more than 10 um from the buffer gets a copy of it at its
+centre. This holds the clock-pin slew at TT to 30 ps (run r12) against a
+limit of 60 ps. ``scan_en`` is held constant in both
 modes and is never timed, but its 12,700 loads get a buffer tree before
 global routing.
 
@@ -520,18 +525,26 @@ current per stack (5 um of rail)              23 uA        12 uA
 drop in a stack of two cuts a level (40 ohm)  0.9 mV       0.5 mV
 ============================================= ============ ============
 
-The rail ends beside the macros dominated r10 (worst node at a row's end on
-the east side of ``u_primary/u_bank_b``, 22.2 mV), together with the two-port
-sums macros, which an M9 strap of each net crossed once or twice. With a strap
-every 5 um per net, each 8.36 um two-port gets two crossings of each net on
-each of its 18 bars. The target is 12.5 mV (1.8%) per rail, which leaves
-5 mV, a quarter of the r10 figure, for what this estimate leaves out
+The rail ends beside the macros dominated r10 (worst node at a row's end
+beside the two-port ``u_primary_sums``, 22.2 mV), together with the two-port
+sums macros themselves, which an M9 strap of each net crossed once or twice. With a strap
+every 5 um per net, each 8.36 um two-port gets one or two crossings of each
+net on each of its 18 bars. The target was 12.5 mV (1.8%) per rail, which
+leaves 5 mV, a quarter of the r10 figure, for what this estimate leaves out
 (current crowding at the macro pins and the cells' own pin resistance).
 
+Sign-off of run r12 (folder full_r12) read 13.5 mV (1.93%) on VDD and 9.2 mV
+(1.31%) on VSS at 61.6 mW, both at the two-port ``u_primary_sums``. The cell
+rails' worst node is 5.8 mV, as estimated. The two-ports take 5.85 mW each
+(2.86 mW for each of their two clock pins) through a few M4-to-M9 stacks, up to 0.46 mA in one stack, so their drop
+exceeds the 12.5 mV target by 1 mV while staying 4 mV inside the limit. More
+crossings over the two-ports (straps over each of them at 2.5 um per net) are
+the next step if the SoC's share of the drop needs the room.
+
 M8 carries current only between M9 straps, which are all fed as pins, so its
-current is the difference between neighbouring straps and stays small.
-Sign-off's current file of each run gives the largest M8 segment current, and
-the 0.12 um width is kept only while that current is below 0.1 mA.
+current is the difference between neighbouring straps and stays small. In
+r12 the largest M8 segment current is below 1e-16 A, so the 0.12 um width,
+chosen for its spacing to the stacks' via pads, carries its current.
 
 Power, area and test
 --------------------

@@ -396,13 +396,11 @@ taken once the reset ends. The run fails if a request is raised at another
 edge.
 
 The sign-off gatesim check runs these cases on the synthesized and the final
-netlists, from three random starts and from all ones. No final netlist of
-this revision was available, so that check has not been run with them, and
-their gate-level result will come from ``signoff run signoff/lunella_rsp.toml
---only gatesim`` on the next complete flow run. The resets run now simulates
-482 us (``make bench TB_DIR=build/tb_work``). At the netlist speed of the sign-off run in build folder full_r10b
-(2.3 to 3.1 us of simulated time per second), it will take about three
-minutes for each start.
+netlists, from three random starts and from all ones. On the final netlist of
+run r12 (``signoff run signoff/lunella_rsp.toml -j 12``, folders full_r12 and
+full_r12_record) the resets run passes from every start on both netlists, as
+do the other eleven runs (24 of 24 items). The resets run simulates 482 us
+(``make bench TB_DIR=build/tb_work``).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

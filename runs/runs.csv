@@ -12,3 +12,4 @@ r09,3b8806e,route (iteration 0 of detailed route),0.76,0,,0,19347,,RTL of 9a48d9
 r10,00b9146,final (GDS) and whole sign-off,3.9,0,-169.1,0,52,11092,RTL of ee0eb04; chains by clock branch (1820 hold cells after the tree); route clean in 7 iterations; sign-off: setup met in both modes; hold misses in func (-20.1 ps) and shift (-169 ps); clock slew 81.5 ps; IR 3.17%; 52 V1.S.3
 r10e,00b9146,hold ECO on the routed database (not kept),,,,,,,shift-mode hold repair found 865 endpoints under 10 ps and added 835 cells; the detailed route of the changed nets saw 705478 violations against the existing wires and was stopped
 r11,00b9146 with probe settings (not kept),global route (stopped),0.47,0,3.21,0,,,probe on the flow of r10 with M2 rails and a stack every 5 um per net and sink clusters of 20 um: placement identical to r10; vectorless drop at SS 15.0 mV against 54.8 mV; worst TT clock slew at placement 106.7 against 111.6 ps; 1954 hold cells; global route without overflow (M2 39.9% of a resource 15% smaller)
+r12,67cee6e,final (GDS) and whole sign-off,15.6,0,2.8,0,0,11408,RTL of ee0eb04; M2 rails and a stack every 5 um per net; leaf buffers copied near far sink groups and SRAM clock pins; shift hold repair after the tree; hold margin 15 ps; route clean in 8 iterations; sign-off PASS (full_r12_record): IR 1.93%; clock slew 30.5 ps; hold +2.8 ps at FF
