@@ -188,3 +188,17 @@ Unchecked or open
 * The 49,850 DRC markers in 17 rules that stock blocks also break are not
   judged by sign-off; the deck ran on 77 of 384 windows.
 * Placed cells stay 32% above the estimate of 50,000 (signoff/pending).
+
+ECO stage
+---------
+
+r12 left no violation, so it needed no ECO. The ECO stage (``make eco``,
+flow/eco.tcl with the edits listed in flow/eco_list.tcl, its own database in
+the ``eco`` variant) was tried on r10's routed database with a hold repair in
+func at FF and one delay cell on the SI pin that ``scan_in[4]`` reaches
+(build/eco_work). Rerouting only the changed nets met about 700,000
+violations in the first iteration, as in r10e. With every wire removed and
+the block routed again from its guides, iteration 0 left 18,194 violations,
+about what a full route leaves, and the route had not finished when this
+record was written. The stage is therefore not shown to work, and
+flow/eco_list.tcl still holds that trial's edits.

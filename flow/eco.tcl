@@ -1,0 +1,241 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set started [clock seconds]
+
+# list vocabulary
+set rounds {}
+proc eco_round {mode corners} {
+  lappend ::rounds [dict create mode $mode corners $corners steps {}]
+}
+proc add_step {args} {
+  if {![llength $::rounds]} { error "eco: [lindex $args 0] comes before the first eco_round" }
+  set round [lindex $::rounds end]
+  dict lappend round steps $args
+  lset ::rounds end $round
+}
+proc hold_repair {margin} { add_step hold_repair $margin }
+proc buffer_pins {cell pins} { add_step buffer_pins $cell $pins }
+proc reroute_nets {nets} { add_step reroute_nets $nets }
+source $::env(ECO_LIST)
+
+set number $::env(ECO_ROUND)
+if {$number < 1 || $number > [llength $rounds]} {
+  error "eco: round $number, but $::env(ECO_LIST) has [llength $rounds]"
+}
+set round [lindex $rounds [expr {$number - 1}]]
+set mode [dict get $round mode]
+set corners [dict get $round corners]
+set sdc constraints/$mode.sdc
+if {![file exists $sdc]} { error "eco: no constraints for mode $mode ($sdc)" }
+if {$number == 1} {
+  set input $::env(ECO_FROM)/6_final.odb
+} else {
+  set input $::env(RESULTS_DIR)/6_eco_[expr {$number - 1}].odb
+}
+set output $::env(RESULTS_DIR)/6_eco_$number.odb
+puts "eco: round $number of [llength $rounds], $mode at $corners, from $input"
+
+# libraries of the round's corners
+set ::env(CORNERS) $corners
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $input
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+
+# parasitics of the input
+# ECO_SPEF (corner and file pairs) describes the database the first round starts from. Every
+# other round extracts its input with the platform's rules, as the final report does.
+if {$number == 1 && [env_var_exists_and_non_empty ECO_SPEF]} {
+  set spef_files [dict create {*}$::env(ECO_SPEF)]
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_eco_${number}_input.spef
+  write_spef $spef
+  set spef_files {}
+  foreach corner $corners { dict set spef_files $corner $spef }
+}
+foreach corner $corners {
+  if {![dict exists $spef_files $corner]} { error "eco: no parasitics for corner $corner" }
+  read_spef -corner $corner [dict get $spef_files $corner]
+}
+
+# constraints
+# The port delays count from the mean clock arrival at the registers, which the SDC finds
+# when it is read, so the parasitics are read before it and again after its set_load.
+set ::clock_tree_built 1
+read_sdc $sdc
+foreach corner $corners { read_spef -corner $corner [dict get $spef_files $corner] }
+# Sign-off times the D pins of the scan flops in shift. The case analysis on scan_en turns
+# those checks off in OpenSTA, so it is taken off for the repair.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# hold delay cells
+# The platform bars every *xp* cell, the HB delay cells with them.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+
+remove_fillers
+
+# state before the edits
+proc instance_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  lsort $pins
+}
+array set state_before {}
+foreach inst [$block getInsts] { set state_before([$inst getName]) [instance_state $inst] }
+array set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+global_route -start_incremental
+
+# edits
+set reroute {}
+set buffers 0
+foreach step [dict get $round steps] {
+  set arguments [lassign $step kind]
+  switch $kind {
+    hold_repair {
+      repair_timing -hold -hold_margin [lindex $arguments 0] -verbose
+    }
+    buffer_pins {
+      lassign $arguments cell names
+      set pins {}
+      foreach name $names {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} { error "eco: pin $name not found" }
+        lappend pins $pin
+      }
+      # Without -buffer_name the single-load insertion crashes in makeNewInstName (signal 11).
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+        -buffer_name eco${number}_buffer_[incr buffers] -net_name eco${number}_net_$buffers]
+      puts "eco: [get_full_name $buffer] ($cell) ahead of $names"
+    }
+    reroute_nets {
+      lappend reroute {*}[lindex $arguments 0]
+    }
+  }
+}
+
+# legalization
+# Cells from before the edits are locked, so that only new and resized cells move and the
+# wires of every other net stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists state_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex $state_before($name) 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# nets to route again
+set added 0
+set resized 0
+set moved 0
+array set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists state_before($name)]} {
+    incr added
+  } elseif {[lindex $state_before($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$state_before($name) ne [instance_state $inst]} {
+    incr moved
+  } else {
+    continue
+  }
+  set changed_insts($name) 1
+}
+set changed_nets {}
+array set pattern_used {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  foreach pattern $reroute {
+    if {$name eq $pattern || [string match $pattern $name]} {
+      set changed 1
+      set pattern_used($pattern) 1
+    }
+  }
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[info exists changed_insts([[$iterm getInst] getName])]} { set changed 1; break }
+    }
+  }
+  if {!$changed} continue
+  lappend changed_nets $net
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+foreach pattern $reroute {
+  if {![info exists pattern_used($pattern)]} { error "eco: reroute_nets $pattern matches no net" }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, [llength $changed_nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_${number}_congestion.rpt
+
+foreach net $changed_nets {
+  if {[$net getTermCount] > 1 && ![llength [$net getGuides]]} {
+    error "eco: net [$net getName] has no route guide"
+  }
+}
+
+# detailed route
+# A round that changed no net keeps the input's wiring, which its own round checked.
+set violations 0
+if {[llength $changed_nets]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${number}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# checks
+foreach inst [$block getInsts] {
+  if {[info exists state_before([$inst getName])]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+    }
+  }
+}
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/6_eco_${number}_failed.odb
+  error "eco: $violations routing violations remain"
+}
+if {![design_is_routed -verbose]} { error "eco: nets are left unrouted" }
+
+write_db $output
+
+# timing after the round
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco_$number.spef
+write_spef $spef
+foreach corner $corners { read_spef -corner $corner $spef }
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+set peak [lindex [regexp -inline {VmHWM:\s+(\d+)} [exec cat /proc/self/status]] 1]
+puts [format "eco: round %d took %d min, peak memory %.1f GB" $number \
+  [expr {([clock seconds] - $started) / 60}] [expr {$peak / 1048576.0}]]

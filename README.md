@@ -83,6 +83,11 @@ from a report, a review or a failing test, named in its commit message.
   that delay. A buffer at the `fault` pin would remove the difference.
 - The two-port sums macros take the worst IR drop (13.5 mV), 1 mV above the
   plan's target and 4 mV inside the limit.
+- The ECO stage (`make eco`, flow/eco.tcl) is written but not yet shown on a
+  small change: on r10's routed database its detailed route either met about
+  700,000 violations against the kept wires or, with every wire removed,
+  amounted to a full route that had not finished (runs/r12_closure.rst). r12
+  needed no ECO.
 - `make signoff` has not been timed as one command from a clean clone. Its
   parts on r12 took about 25 min from the floorplan to placement (synthesis,
   about 5 min, was not rerun), 13 min for the tree and the shift hold repair,
