@@ -53,6 +53,7 @@ own-checks: final
 	$(PYTHON) scripts/check_cells.py
 	openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
+# the release run: every check, with the release bars (nothing may be open)
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out build/signoff/release
 	$(MAKE) own-checks

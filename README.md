@@ -111,7 +111,7 @@ sign-off and the only source of a sign-off verdict.
 | `make route`, `make final` | continue the flow to the routed database and the GDS |
 | `make views` | writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make check-views` | compares the views' port arcs and pins with the routed database (scripts/check_views.py) |
-| `make signoff` | rebuilds every stage and runs `signoff run signoff/lunella_rsp.toml` and the project's own checks |
+| `make signoff` | rebuilds every stage and runs `signoff run signoff/lunella_rsp.toml --release` and the project's own checks |
 
 The test command, which CI runs, is `make ci`: the reference model's tests
 and vector check, `signoff run signoff/lunella_rsp.toml --only
