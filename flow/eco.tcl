@@ -236,6 +236,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-set peak [lindex [regexp -inline {VmHWM:\s+(\d+)} [exec cat /proc/self/status]] 1]
+set status [open /proc/[pid]/status]
+set peak [lindex [regexp -inline {VmHWM:\s+(\d+)} [read $status]] 1]
+close $status
 puts [format "eco: round %d took %d min, peak memory %.1f GB" $number \
   [expr {([clock seconds] - $started) / 60}] [expr {$peak / 1048576.0}]]
