@@ -242,6 +242,15 @@ The README gives the results of the latest run. Every crossing between the two
 clocks is synchronized inside, so the top needs no relation between them in
 ``func``.
 
+The worst internal hold slack of run r12 is +2.8 ps at FF in both modes
+(sign-off full_r12_record), on paths inside the macro. Flat timing at a top
+level, with the top's own clock and parasitics, can read an internal hold path
+a few picoseconds worse than the macro alone; the macro leaves less than that
+margin at FF. The top should time the macro flat at FF at least once (the
+netlist and SPEF of the views), and an ECO round of flow/eco.tcl with a larger
+hold margin is the repair if it misses (runs/eco_demo.rst shows one such round
+on an earlier run).
+
 The clock tree inside the macro delays each clock from its pin to the
 registers. The top must bring clk_core and clk_cfg to the macro pins early by
 this insertion delay, so that the macro's registers are clocked with the top's
