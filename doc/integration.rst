@@ -501,19 +501,25 @@ writes into build/views (``[[rebuilt]]`` in signoff/lunella_rsp.toml). For
 run r12 the ten files agree (sign-off full_r12_record), and the netlist equals
 the flow's 6_final.v.
 
-The GDS is a copy of the flow's 6_final.gds, and each SPEF carries the date of
-its extraction, so these are identified by size and SHA-256. ``make
-views-sums`` prints them for the views in VIEWS_DIR. For the views of run r12
-in build/views:
+The GDS is a copy of the flow's 6_final.gds, and both the GDS (its library
+header) and each SPEF carry the date they were written, so two builds of the
+same database differ in those bytes only: they are identified by size, and by
+SHA-256 for one build. ``make views-sums`` prints them for the views in
+VIEWS_DIR. Sizes and sums of the views of run r12 and of the release run
+(runs/release_1.0.rst), whose flow databases are the same:
 
-==================== =========== ================================================================
-file                 bytes       sha256
-==================== =========== ================================================================
-lunella_rsp.gds      114465360   0b6676bb55dc9e25cfa63e378b10574006c3a14a9200bb2f148300cc60cd7100
-lunella_rsp_ss.spef  109904874   4a9baf49c10d595f747efcb1ec54e4a5fc1daab6d55d51d6b6050fcb10e47995
-lunella_rsp_tt.spef  109904874   eac0c74307e64f77d8e1352fa61acce40a433ac1b2910f4c9d1f86c1c0246639
-lunella_rsp_ff.spef  109904874   0e95e9be3a4e160c1e1b57e354347f12d548da5ef180766d4e23195c39610ab0
-==================== =========== ================================================================
+==================== =========== ======= ================================================================
+file                 bytes       build   sha256
+==================== =========== ======= ================================================================
+lunella_rsp.gds      114465360   r12     0b6676bb55dc9e25cfa63e378b10574006c3a14a9200bb2f148300cc60cd7100
+lunella_rsp.gds      114465360   release fd73f5860e481c80ad91b4c0bd98d2309c1608627f69e9bcbbe9ae62daaffb0f
+lunella_rsp_ss.spef  109904874   r12     4a9baf49c10d595f747efcb1ec54e4a5fc1daab6d55d51d6b6050fcb10e47995
+lunella_rsp_ss.spef  109904874   release 98551fbd08a555ef4d1c0c0e3f31f9b474129222f8de4cfdc798e92892bed242
+lunella_rsp_tt.spef  109904874   r12     eac0c74307e64f77d8e1352fa61acce40a433ac1b2910f4c9d1f86c1c0246639
+lunella_rsp_tt.spef  109904874   release 217cc6fd7bedd36a9849db9d4893d83dce6dbb4a4d8f12038fba275445301dd3
+lunella_rsp_ff.spef  109904874   r12     0e95e9be3a4e160c1e1b57e354347f12d548da5ef180766d4e23195c39610ab0
+lunella_rsp_ff.spef  109904874   release 0670a6a24576ebf517a4b1260585d5c9efd86176d0746e483cea9f5220e28629
+==================== =========== ======= ================================================================
 
 Resets
 ------

@@ -13,3 +13,4 @@ r10,00b9146,final (GDS) and whole sign-off,3.9,0,-169.1,0,52,11092,RTL of ee0eb0
 r10e,00b9146,hold ECO on the routed database (not kept),,,,,,,shift-mode hold repair found 865 endpoints under 10 ps and added 835 cells; the detailed route of the changed nets saw 705478 violations against the existing wires and was stopped
 r11,00b9146 with probe settings (not kept),global route (stopped),0.47,0,3.21,0,,,probe on the flow of r10 with M2 rails and a stack every 5 um per net and sink clusters of 20 um: placement identical to r10; vectorless drop at SS 15.0 mV against 54.8 mV; worst TT clock slew at placement 106.7 against 111.6 ps; 1954 hold cells; global route without overflow (M2 39.9% of a resource 15% smaller)
 r12,67cee6e,final (GDS) and whole sign-off,15.6,0,2.8,0,0,11408,RTL of ee0eb04; M2 rails and a stack every 5 um per net; leaf buffers copied near far sink groups and SRAM clock pins; shift hold repair after the tree; hold margin 15 ps; route clean in 8 iterations; sign-off PASS (full_r12_record): IR 1.93%; clock slew 30.5 ps; hold +2.8 ps at FF
+rel1,dc74fe7,make signoff from a clean clone (release 1.0),15.6,0,2.8,0,0,11408,flow and RTL of r12; 4 h 16 min 45 s as one command at 12 threads; peak 29.9 GB; databases to the tree identical to r12; SIGNOFF PASS with --release (29 passed; lock N/A in the clone and passed in the checkout); own checks pass except placed cells (pending)

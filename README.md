@@ -33,7 +33,7 @@ that is not met is the estimate of placed cells, listed in signoff/pending.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff full_r12_record on r12, 67cee6e |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS; with --release on the clean-clone rebuild too | signoff full_r12_record on r12, 67cee6e; release run of dc74fe7 (runs/release_1.0.rst) |
 | clk_core setup at SS, func, extracted | WNS >= 0 | +15.6 ps, TNS 0 (TT +166 ps, FF +226 ps) | signoff full_r12_record, r12 |
 | setup in shift, extracted | WNS >= 0 | +325 ps at SS (TT +532, FF +648) | signoff full_r12_record, r12 |
 | hold in func and shift, extracted | >= 0 | +16.7 ps at SS, +10.5 ps at TT, +2.8 ps at FF in both modes | signoff full_r12_record, r12 |
@@ -64,6 +64,17 @@ uncertainty on clk_core and 100 ps on clk_cfg. The SRAM timing views are
 typical only, so paths through the macros are estimates, and the macros'
 power is the Liberty figure raised to the stated 4 mW for each 256 x 128.
 
+## Release 1.0
+
+Release 1.0 is tagged v1.0. Its figures come from run r12 (RTL ee0eb04, flow
+67cee6e). `make signoff` from a clean clone of dc74fe7, which carries the same
+RTL and flow, rebuilt every stage in 4 h 16 min 45 s as one command at 12
+threads (peak 29.9 GB), reached databases identical to r12's and ended with
+`SIGNOFF PASS` under `--release` (29 passed; the lock comparison is not
+applicable in a clone outside this checkout's folder and passed here) and
+the project's own checks passing except the placed-cell estimate
+(runs/release_1.0.rst).
+
 ## RTL freeze
 
 The RTL is frozen at ee0eb04. The runs of r10 and r12 call for no RTL change:
@@ -83,17 +94,13 @@ from a report, a review or a failing test, named in its commit message.
   that delay. A buffer at the `fault` pin would remove the difference.
 - The two-port sums macros take the worst IR drop (13.5 mV), 1 mV above the
   plan's target and 4 mV inside the limit.
-- The ECO stage (`make eco`, flow/eco.tcl) is written but not yet shown on a
-  small change: on r10's routed database its detailed route either met about
-  700,000 violations against the kept wires or, with every wire removed,
-  amounted to a full route that had not finished (runs/r12_closure.rst). r12
-  needed no ECO.
-- `make signoff` has not been timed as one command from a clean clone. Its
-  parts on r12 took about 25 min from the floorplan to placement (synthesis,
-  about 5 min, was not rerun), 13 min for the tree and the shift hold repair,
-  16 min of global routing, 2 h 1 min of detailed routing on a shared machine,
-  12 min to the GDS, 13 min for the views, 37 min for the sign-off run and
-  about 12 min for the project's own checks, about 4 h 15 min in all.
+- The ECO stage (`make eco`, flow/eco.tcl) is shown on r10's routed
+  database in runs/eco_demo.rst: with every wire removed and the global-route
+  guides kept, the round routed clean in 5 iterations and lifted func hold at
+  FF from -4.5 to +0.9 ps in sign-off, but took 3 h 52 min at 4 threads.
+  Rerouting only the changed nets against the kept wires still meets about
+  700,000 violations, and its cause on this design is not found. r12 needed no
+  ECO.
 
 ## Building
 
@@ -111,7 +118,7 @@ sign-off and the only source of a sign-off verdict.
 | `make route`, `make final` | continue the flow to the routed database and the GDS |
 | `make views` | writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make check-views` | compares the views' port arcs and pins with the routed database (scripts/check_views.py) |
-| `make signoff` | rebuilds every stage and runs `signoff run signoff/lunella_rsp.toml --release` and the project's own checks |
+| `make signoff` | rebuilds every stage (4 h 17 min at 12 threads, runs/release_1.0.rst) and runs `signoff run signoff/lunella_rsp.toml --release` and the project's own checks |
 
 The test command, which CI runs, is `make ci`: the reference model's tests
 and vector check, `signoff run signoff/lunella_rsp.toml --only
