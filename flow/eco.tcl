@@ -14,6 +14,7 @@ proc add_step {args} {
 }
 proc hold_repair {margin} { add_step hold_repair $margin }
 proc buffer_pins {cell pins} { add_step buffer_pins $cell $pins }
+proc buffer_port {cell port} { add_step buffer_port $cell $port }
 proc reroute_nets {nets} { add_step reroute_nets $nets }
 source $::env(ECO_LIST)
 
@@ -44,19 +45,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 
 # parasitics of the input
-# ECO_SPEF (corner and file pairs) describes the database the first round starts from. Every
-# other round extracts its input with the platform's rules, as the final report does.
+# Extraction rewrites the wires of every net it orders, and the router then finds the pins of
+# those nets unconnected and thousands of violations in its first iteration. The session
+# therefore never extracts before its route: it reads the SPEF that the final report wrote for
+# the input, or the one that the round before wrote, and ECO_SPEF (corner and file pairs) can
+# name others.
 if {$number == 1 && [env_var_exists_and_non_empty ECO_SPEF]} {
   set spef_files [dict create {*}$::env(ECO_SPEF)]
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_eco_${number}_input.spef
-  write_spef $spef
+} elseif {$number == 1} {
   set spef_files {}
-  foreach corner $corners { dict set spef_files $corner $spef }
+  foreach corner $corners { dict set spef_files $corner $::env(ECO_FROM)/6_final.spef }
+} else {
+  set spef_files {}
+  foreach corner $corners { dict set spef_files $corner $::env(RESULTS_DIR)/6_eco_[expr {$number - 1}].spef }
 }
 foreach corner $corners {
   if {![dict exists $spef_files $corner]} { error "eco: no parasitics for corner $corner" }
+  if {![file exists [dict get $spef_files $corner]]} { error "eco: no file [dict get $spef_files $corner]" }
   read_spef -corner $corner [dict get $spef_files $corner]
 }
 
@@ -99,6 +104,10 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# global-route capacity as in the route stage (flow/pre_route.tcl)
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.20
 global_route -start_incremental
 
 # edits
@@ -122,6 +131,34 @@ foreach step [dict get $round steps] {
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
         -buffer_name eco${number}_buffer_[incr buffers] -net_name eco${number}_net_$buffers]
       puts "eco: [get_full_name $buffer] ($cell) ahead of $names"
+    }
+    buffer_port {
+      lassign $arguments cell name
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { error "eco: no output port $name" }
+      set internal_name eco${number}_net_[incr buffers]
+
+      # The buffer goes to the core edge in line with the pin, so that the port net is short
+      # and the long wire lies ahead of the buffer, inside the timing model's internal delay.
+      set pin [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+      set micron [$block getDbUnitsPerMicron]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_ports $name] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco${number}_buffer_$buffers -net_name $internal_name]
+
+      # The port keeps a net of its own name, and the new net lies between the old driver and
+      # the buffer.
+      set outer_net [$bterm getNet]
+      if {[$outer_net getName] ne $name} {
+        set inner_net [$block findNet $name]
+        $inner_net rename ${internal_name}_driver
+        $outer_net rename $name
+        [$block findNet ${internal_name}_driver] rename $internal_name
+      }
+      puts "eco: [get_full_name $buffer] ($cell) drives port $name at ([expr {double($x) / $micron}], [expr {double($y) / $micron}]) um"
     }
     reroute_nets {
       lappend reroute {*}[lindex $arguments 0]
@@ -198,11 +235,25 @@ foreach net $changed_nets {
 
 # detailed route
 # A round that changed no net keeps the input's wiring, which its own round checked.
+# Read back from a database, the tapered vias at the pins of a net with a non-default rule
+# count as spacing violations against its own rule, and the router then rips up that net and
+# its neighbours. The rules come off the routed nets for the route and go back after it. Their
+# widths are the default ones, so the shapes do not depend on them.
 set violations 0
 if {[llength $changed_nets]} {
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+  puts "eco: non-default rule off [expr {[llength $rules] / 2}] routed nets for the route"
+
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${number}_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
   set violations [detailed_route_num_drvs]
+  foreach {net rule} $rules { $net setNonDefaultRule $rule }
 }
 
 filler_placement $::env(FILL_CELLS)

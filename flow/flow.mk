@@ -100,7 +100,7 @@ ECO_SPEF ?=
 ECO_LIST ?= flow/eco_list.tcl
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/lunella_rsp/eco
 ECO_ORFS = ECO_FROM=$(ECO_FROM) ECO_SPEF="$(ECO_SPEF)" ECO_LIST=$(ECO_LIST) $(FLOW_ORFS) FLOW_VARIANT=eco
-eco_files = $(ECO_FROM)/6_final.odb $(ECO_FROM)/6_final.sdc $(filter-out slow fast,$(ECO_SPEF)) $(ECO_LIST) \
+eco_files = $(ECO_FROM)/6_final.odb $(ECO_FROM)/6_final.sdc $(ECO_FROM)/6_final.spef $(filter-out slow fast,$(ECO_SPEF)) $(ECO_LIST) \
   flow/eco.tcl $(FLOW_SDC_FILES) constraints/shift.sdc
 eco_sections = design corners routing
 

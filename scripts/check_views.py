@@ -586,7 +586,7 @@ def check_sdc(path, failures):
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with the routed database.")
     parser.add_argument("--views", type=Path, default=Path("build/views"))
-    parser.add_argument("--odb", type=Path, default=Path(f"build/flow/results/asap7/{NAME}/base/6_final.odb"))
+    parser.add_argument("--odb", type=Path, default=Path(f"build/flow/results/asap7/{NAME}/eco/6_final.odb"))
     parser.add_argument("--work", type=Path, help="scripts and logs (default: VIEWS/check)")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--jobs", type=int, default=1)
