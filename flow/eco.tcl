@@ -75,10 +75,16 @@ foreach corner $corners { read_spef -corner $corner [dict get $spef_files $corne
 # those checks off in OpenSTA, so it is taken off for the repair.
 if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 
+set buffered_ports {}
+foreach step [dict get $round steps] {
+  if {[lindex $step 0] eq "buffer_port"} { lappend buffered_ports [lindex $step 2] }
+}
+
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+foreach port $buffered_ports { report_checks -to [get_ports $port] -fields {slew cap} -digits 1 }
 
 # hold delay cells
 # The platform bars every *xp* cell, the HB delay cells with them.
@@ -286,6 +292,7 @@ puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+foreach port $buffered_ports { report_checks -to [get_ports $port] -fields {slew cap} -digits 1 }
 
 set status [open /proc/[pid]/status]
 set peak [lindex [regexp -inline {VmHWM:\s+(\d+)} [read $status]] 1]

@@ -14,3 +14,6 @@ r10e,00b9146,hold ECO on the routed database (not kept),,,,,,,shift-mode hold re
 r11,00b9146 with probe settings (not kept),global route (stopped),0.47,0,3.21,0,,,probe on the flow of r10 with M2 rails and a stack every 5 um per net and sink clusters of 20 um: placement identical to r10; vectorless drop at SS 15.0 mV against 54.8 mV; worst TT clock slew at placement 106.7 against 111.6 ps; 1954 hold cells; global route without overflow (M2 39.9% of a resource 15% smaller)
 r12,67cee6e,final (GDS) and whole sign-off,15.6,0,2.8,0,0,11408,RTL of ee0eb04; M2 rails and a stack every 5 um per net; leaf buffers copied near far sink groups and SRAM clock pins; shift hold repair after the tree; hold margin 15 ps; route clean in 8 iterations; sign-off PASS (full_r12_record): IR 1.93%; clock slew 30.5 ps; hold +2.8 ps at FF
 rel1,dc74fe7,make signoff from a clean clone (release 1.0),15.6,0,2.8,0,0,11408,flow and RTL of r12; 4 h 16 min 45 s as one command at 12 threads; peak 29.9 GB; databases to the tree identical to r12; SIGNOFF PASS with --release (29 passed; lock N/A in the clone and passed in the checkout); own checks pass except placed cells (pending)
+r10eco1,64e34c5,ECO round on r10's routed database (stopped in iteration 0),,,-4.5,,712636,,runs/eco_demo.rst: 31 hold buffers and one SI buffer; 63 nets rerouted against the kept wires; the first detailed-route iteration counted 712636 violations at 30% (caused by extraction before the route; runs/r13_eco_fault.rst) and was stopped for memory at 4 threads
+r10eco2,64e34c5,ECO control with no edit on r10 (stopped),,,,,,,runs/eco_demo.rst: detailed_route straight on r10's database; stopped twice at 10% for memory with no figure
+r10eco3,3394a80,ECO round on r10 with every wire removed (final and GDS),4.45,0,0.9,,0,,runs/eco_demo.rst: 32 cells added; 71444 nets routed again from the kept guides in 5 iterations (18194 to 0); 3 h 52 min at 4 threads; peak 19.9 GB; sign-off func hold +0.9 ps at FF; shift hold still failing at SS (-169.5 ps) as in r10
