@@ -5,10 +5,10 @@ The first version of the architecture was examined by reading alone, against
 the statement of work's requirements. Concrete cases were worked through its
 schedule, stall, slot and reset rules, and a fault was recorded only where such
 a case showed it. Rows 25 to 27 were found later by reading the architecture
-again in the same way. The fix column gives the rule as the specification
-(plan.rst) and the interface specification (interface.rst) now state it, and
-the last column names the run that covers the case. Results are kept in
-verification.rst and runs/.
+again in the same way, and row 28 by the view check on the routed macro. The
+fix column gives the rule as the specification (plan.rst) and the interface
+specification (interface.rst) now state it, and the last column names the run
+that covers the case. Results are kept in verification.rst and runs/.
 
 Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
 ``+seed=``. The Murphi models (formal/slots.m, formal/pipeline.m) run under
@@ -267,6 +267,17 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
        must run during reset.
      - ``+test=resets`` (reset asserted between edges, outputs change only
        after an edge), sign-off timing
+   * - 28
+     - An integrator timing ``fault`` from the Liberty model of release 1.0
+       got its clock-to-output 6.6 ps earlier than flat timing at SS, 7.3 ps
+       at TT and 8.2 ps at FF, because the port buffer sat 97 um from the
+       west-edge pin and the model lumps its 18 fF of port wire onto it.
+     - low
+     - An ECO on the routed database puts a BUFx4 at the core edge beside
+       the pin, so the port net is short and the long wire lies inside the
+       model's arc (flow/eco_list.tcl, release 1.1).
+     - runs/r13_eco_fault.rst, scripts/check_views.py on the views of
+       release 1.1, sign-off with ``[frozen]``
 
 The same reading found these sound: the macro area of 8,193 um2, the core of
 about 207 x 138 um estimated before synthesis with a 100.3 um macro row and

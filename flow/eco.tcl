@@ -256,8 +256,30 @@ if {[llength $changed_nets]} {
   }
   puts "eco: non-default rule off [expr {[llength $rules] / 2}] routed nets for the route"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${number}_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+  # The first iteration can rip up an unchanged net next to a marker and then stop on one of
+  # its pins that this session's pin access left without an access point (DRT-1231). That
+  # net's wire is removed as well, and the route starts again.
+  set log $::env(LOG_DIR)/6_eco_${number}.log
+  set retries 0
+  while {[catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${number}_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+  } message]} {
+    flush stdout
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins] || [incr retries] > 5} { error "eco: detailed route failed: $message" }
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for $pin_name" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[lsearch -exact $changed_nets $net] >= 0} { error "eco: $pin_name of a rerouted net has no access point" }
+    puts "eco: route again with the wire of [$net getName] removed too ($pin_name had no access point)"
+    odb::dbWire_destroy [$net getWire]
+    lappend changed_nets $net
+  }
   set violations [detailed_route_num_drvs]
   foreach {net rule} $rules { $net setNonDefaultRule $rule }
 }

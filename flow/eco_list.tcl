@@ -13,3 +13,7 @@
 # leaves the model a 5 fF port load and puts the long wire inside the arc.
 eco_round func {slow fast}
 buffer_port BUFx4_ASAP7_75t_R fault
+# The first route of this round stopped on the SE pin of a detection-output flop, whose scan
+# enable net it had ripped up and for which the session's pin access had no access point
+# (DRT-1231), so that net is routed again from its guide as well.
+reroute_nets {net12301}
