@@ -42,7 +42,7 @@ ci: model-test function early check-floorplan
 
 # hand-off views against the routed database
 check-views: views
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) --show fault
 
 # project checks that sign-off does not make
 # The ECO leaves placement, the tree and the scan chains of the base flow, so the floorplan

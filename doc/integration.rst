@@ -9,14 +9,15 @@ given in plan.rst and the port protocol in interface.rst.
 Views
 -----
 
-``make views`` writes the hand-off views from the flow's routed database,
-build/flow/results/asap7/lunella_rsp/base/6_final.odb, into build/views/.
+``make views`` writes the hand-off views from the routed database of the ECO
+stage, build/flow/results/asap7/lunella_rsp/eco/6_final.odb, into build/views/.
 VIEWS_FROM names another folder holding 6_final.odb and 6_final.gds, and
 VIEWS_DIR another output folder, as in ``make views
 VIEWS_FROM=build/r10/results/asap7/lunella_rsp/base VIEWS_DIR=build/views_work``.
 Each OpenROAD session leaves its script and log in the work/ folder of
-VIEWS_DIR. The LEF, Liberty and SDC files of run r12 are also committed under
-views/.
+VIEWS_DIR. The LEF, Liberty and SDC files of release 1.1 (runs/r13_eco_fault.rst)
+are also committed under views/. Those of release 1.0 (run r12) are in the
+repository at commit c6c9089.
 
 .. list-table::
    :header-rows: 1
@@ -242,14 +243,14 @@ The README gives the results of the latest run. Every crossing between the two
 clocks is synchronized inside, so the top needs no relation between them in
 ``func``.
 
-The worst internal hold slack of run r12 is +2.8 ps at FF in both modes
-(sign-off full_r12_record), on paths inside the macro. Flat timing at a top
-level, with the top's own clock and parasitics, can read an internal hold path
-a few picoseconds worse than the macro alone; the macro leaves less than that
-margin at FF. The top should time the macro flat at FF at least once (the
-netlist and SPEF of the views), and an ECO round of flow/eco.tcl with a larger
-hold margin is the repair if it misses (runs/eco_demo.rst shows one such round
-on an earlier run).
+The worst internal hold slack of run r12 and of release 1.1 is +2.8 ps at FF in
+both modes (sign-off full_r12_record and the release 1.1 run), on paths inside
+the macro. Flat timing at a top level, with the top's own clock and parasitics,
+can read an internal hold path a few picoseconds worse than the macro alone;
+the macro leaves less than that margin at FF. The top should time the macro
+flat at FF at least once (the netlist and SPEF of the views), and an ECO round
+of flow/eco.tcl with a larger hold margin is the repair if it misses
+(runs/eco_demo.rst shows one such round on an earlier run).
 
 The clock tree inside the macro delays each clock from its pin to the
 registers. The top must bring clk_core and clk_cfg to the macro pins early by
@@ -387,13 +388,14 @@ model's at SS, 116.8 ps at TT and 85.5 ps at FF, each on ``spectrum_tvalid``
 (scripts/check_views.py). Hold on those paths must be timed flat, with
 lunella_rsp.v and the SPEF of the corner, or with that margin.
 
-The clock-to-output of ``fault`` reads early in the model. Its port buffer
-drives 18.1 fF of wire, which the model lumps onto the driver, while flat
-timing sees it as RC. On the views of run r12 flat timing gives ``fault``
-6.6 ps later than the model at SS, 7.3 ps at TT and 8.2 ps at FF
-(scripts/check_views.py). A setup check at the top on ``fault`` must add
-this, or time the path flat. Every other output agrees with flat timing
-within 5 ps.
+The output ``fault`` is driven by a BUFx4 at the core edge beside its pin,
+added by the ECO of release 1.1, so its port net is short and the 18 fF wire
+from the lockstep control lies inside the model's arc. On the views of release
+1.1 flat timing gives the clock-to-output of ``fault`` 0.35 ps later than the
+model at SS and TT and 0.37 ps at FF (scripts/check_views.py). On release
+1.0's views, where the port buffer sat 97 um from the pin and the model lumped
+that wire onto it, the difference was 6.6 ps at SS, 7.3 ps at TT and 8.2 ps at
+FF. Every output agrees with flat timing within 2.6 ps.
 
 The model also keeps a hold arc from ``scan_in[0]`` to clk_cfg, where chain 0
 begins on clk_cfg flops, although ``func`` gives clk_core to clk_cfg no hold
@@ -473,8 +475,8 @@ Results on the views of run r12:
 
    * - run
      - result
-   * - ``make views``, then ``python3 scripts/check_views.py --views
-       build/views --odb
+   * - release 1.0: ``make views``, then ``python3 scripts/check_views.py
+       --views build/views --odb
        build/flow/results/asap7/lunella_rsp/base/6_final.odb --jobs 1``
        (log in build/r12_check_views.log)
      - fail with 6 differences. 836 arcs were compared at each corner.
@@ -484,6 +486,12 @@ Results on the views of run r12:
        5 ps tolerance, and every other output is within it. The LEF has 205
        signal pins on the south edge on M5 and 100 on the west edge on M4,
        as in the database, and the SDC files stand alone.
+   * - ``make check-views`` in ``make signoff`` of release 1.1 (run r13,
+       views of build/flow/results/asap7/lunella_rsp/eco/6_final.odb)
+     - pass with 0 differences. 836 arcs were compared at each corner.
+       Setup and hold agree within 0.01 ps and every clock-to-output within
+       2.6 ps. ``fault`` reads 0.34 to 0.37 ps later flat than in the model.
+       The LEF and the SDC files pass as on r12.
 
 The script was shown to fail, with exit 1, on damaged copies of run r10's
 views: a setup arc 30 ps larger, a pin moved from the west edge to the south
@@ -498,15 +506,17 @@ Liberty, netlist and SDC files. This was shown on run r10's database, where two
 builds into separate folders agreed byte for byte. Sign-off compares the
 committed LEF, Liberty and SDC files in views/ with those that ``make views``
 writes into build/views (``[[rebuilt]]`` in signoff/lunella_rsp.toml). For
-run r12 the ten files agree (sign-off full_r12_record), and the netlist equals
-the flow's 6_final.v.
+run r12 the ten files agree (sign-off full_r12_record), as they do for
+release 1.1 (sign-off folder build/signoff/release of runs/r13_eco_fault.rst),
+and the netlist equals the flow's 6_final.v.
 
 The GDS is a copy of the flow's 6_final.gds, and both the GDS (its library
 header) and each SPEF carry the date they were written, so two builds of the
 same database differ in those bytes only: they are identified by size, and by
 SHA-256 for one build. ``make views-sums`` prints them for the views in
-VIEWS_DIR. Sizes and sums of the views of run r12 and of the release run
-(runs/release_1.0.rst), whose flow databases are the same:
+VIEWS_DIR. Sizes and sums of the views of run r12 and of the release 1.0 run
+(runs/release_1.0.rst), whose flow databases are the same, and of release 1.1
+(run r13, the ECO on the same database):
 
 ==================== =========== ======= ================================================================
 file                 bytes       build   sha256
@@ -519,6 +529,10 @@ lunella_rsp_tt.spef  109904874   r12     eac0c74307e64f77d8e1352fa61acce40a433ac
 lunella_rsp_tt.spef  109904874   release 217cc6fd7bedd36a9849db9d4893d83dce6dbb4a4d8f12038fba275445301dd3
 lunella_rsp_ff.spef  109904874   r12     0e95e9be3a4e160c1e1b57e354347f12d548da5ef180766d4e23195c39610ab0
 lunella_rsp_ff.spef  109904874   release 0670a6a24576ebf517a4b1260585d5c9efd86176d0746e483cea9f5220e28629
+lunella_rsp.gds      114475174   1.1     df41bd050ee12136069a017c4b92c689c1f9d939e73e412a7ae364e8d7fc2dca
+lunella_rsp_ss.spef  109883661   1.1     bdcbe6c7482a82ab800d6233a858331fc3336795c802c8ba5b287d3a2a1d5bd7
+lunella_rsp_tt.spef  109883661   1.1     15924834c6767bf9e9e05d728446c28057c5c2ad4decfcb4b807e79e72b2806d
+lunella_rsp_ff.spef  109883661   1.1     8c05e1655f82327f73296931a7231e5fe04c9f48f6192b19fa824cd5d71edccb
 ==================== =========== ======= ================================================================
 
 Resets
@@ -702,7 +716,6 @@ equivalence                    with ``scan_en`` at 0. The scan path is checked b
                                shift simulation instead.
 clock-domain crossings         structure only. Pulse widths and data stability are left
                                to the testbench.
-hand-off views                 fail. scripts/check_views.py finds the clock-to-output of
-                               ``fault`` up to 8.2 ps later flat than in the model,
-                               against 5 ps (Timing models).
+hand-off views                 pass. scripts/check_views.py compares 836 arcs at each
+                               corner on release 1.1's views.
 ============================== ============================================================

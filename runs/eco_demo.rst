@@ -58,7 +58,9 @@ routes only the 63 others, so the markers lie on the unchanged wiring. The
 router's own check of a 60 x 60 um window of the unchanged database
 (``drt::check_drc``) found 62 markers, which is about 600 over the die, so
 the wiring as read back is not what the first iteration counts. The cause was
-not found. A control run with no edit at all, ``detailed_route`` straight on
+not found here. It was found later in runs/r13_eco_fault.rst: the round
+extracted parasitics before its route, and extraction rewrites the wires that
+the router then reads. A control run with no edit at all, ``detailed_route`` straight on
 the r10 database, was stopped twice at 10% for memory and gave no answer.
 
 Every wire removed

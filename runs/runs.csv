@@ -17,3 +17,6 @@ rel1,dc74fe7,make signoff from a clean clone (release 1.0),15.6,0,2.8,0,0,11408,
 r10eco1,64e34c5,ECO round on r10's routed database (stopped in iteration 0),,,-4.5,,712636,,runs/eco_demo.rst: 31 hold buffers and one SI buffer; 63 nets rerouted against the kept wires; the first detailed-route iteration counted 712636 violations at 30% (caused by extraction before the route; runs/r13_eco_fault.rst) and was stopped for memory at 4 threads
 r10eco2,64e34c5,ECO control with no edit on r10 (stopped),,,,,,,runs/eco_demo.rst: detailed_route straight on r10's database; stopped twice at 10% for memory with no figure
 r10eco3,3394a80,ECO round on r10 with every wire removed (final and GDS),4.45,0,0.9,,0,,runs/eco_demo.rst: 32 cells added; 71444 nets routed again from the kept guides in 5 iterations (18194 to 0); 3 h 52 min at 4 threads; peak 19.9 GB; sign-off func hold +0.9 ps at FF; shift hold still failing at SS (-169.5 ps) as in r10
+r13probe,517e9c8,router check of release 1.0's routed database in the ECO setup,,,,,146,,scripts/route_probe.tcl on five 60 x 60 um windows: 56761 and 60975 markers with extraction before the check (two windows); 146 83 25 34 48 without (markers of at most 32 nm on M2 and M3 that the route stage counted clean)
+r13try1,e0b1e8d,ECO round on release 1.0's routed database (stopped in iteration 0),,,,,34,,fault port buffer with no extraction and the non-default rules off: 26 then 34 violations in the first iteration and DRT-1231 at 95% on the SE pin of a detection-output flop whose scan-enable net (net12301) had been ripped up; 19 min 37 s; peak 31.8 GB
+r13,1faf245,ECO round and final (GDS) and whole sign-off (release 1.1),15.6,0,2.8,0,0,11408,BUFx4_ASAP7_75t_R at the fault pin; 3 nets routed incrementally (fault and its driver net and net12301) in 3 iterations (60 1 0); make eco 48 min 26 s at 12 threads; SIGNOFF PASS with --release (31 passed; frozen: 1 cell added and 259 nets rerouted of which 256 only in TAPER marks); check_views PASS with fault 0.35 ps later flat than the model

@@ -23,6 +23,8 @@ CONSTRAINT_TOLERANCE_PS = 1.0
 # port net reads later (fault, with 17 fF of wire, by 4.2 ps at SS on run r10).
 DELAY_TOLERANCE_PS = 5.0
 
+SHOWN_PORTS = set()
+
 CHECKED_ARCS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}
 INSERTION_ARCS = {"min_clock_tree_path", "max_clock_tree_path"}
 
@@ -505,6 +507,9 @@ def compare_corner(views, corner, rows, ports, arcs, notes, supplies, failures):
             tolerance = CONSTRAINT_TOLERANCE_PS
         difference = model - flat[key][0]
         compared += 1
+        if port in SHOWN_PORTS:
+            print(f"  {kind} {port} {edge}: Liberty {model:.2f} ps, flat {flat[key][0]:.2f} ps, "
+                  f"flat later by {-difference:+.2f} ps")
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, port, edge)
         if abs(difference) > tolerance:
@@ -590,7 +595,9 @@ def main():
     parser.add_argument("--work", type=Path, help="scripts and logs (default: VIEWS/check)")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--show", nargs="*", default=[], help="ports whose arcs are printed")
     args = parser.parse_args()
+    SHOWN_PORTS.update(args.show)
     views = args.views.resolve() if args.views.exists() else args.views
     work = (args.work or args.views / "check").resolve()
     work.mkdir(parents=True, exist_ok=True)
