@@ -250,7 +250,8 @@ Not run or not met
 - The retry on DRT-1231 in flow/eco.tcl was not seen to run: the second try
   needed none, since ``net12301`` was listed beforehand, and its error paths
   (no pin named in the log, a pin of a rerouted net, more than five
-  retries) were not exercised.
+  retries) were not exercised. Nor were the checks of the ``buffer_port``
+  step (a port that is not an output) and of a missing SPEF file.
 - ``nets_rerouted`` counts 256 clock nets whose TAPER marks the route
   rewrote. Their shapes were compared only through the DEF text with the
   marks removed.
