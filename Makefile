@@ -6,6 +6,7 @@ THREADS := 12
 SIGNOFF_CONFIG := signoff/lunella_rsp.toml
 
 include flow/flow.mk
+include flow/eco_checks.mk
 include flow/views.mk
 include tb/tb.mk
 
@@ -45,26 +46,24 @@ check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) --show fault
 
 # project checks that sign-off does not make
-# The ECO leaves placement, the tree and the scan chains of the base flow, so the floorplan
-# check reads the base flow's placed database and the rest read the ECO's.
-own-checks: eco
+own-checks: final
 	$(PYTHON) scripts/fourstate.py
-	$(PYTHON) scripts/fourstate.py --netlist $(ECO_RESULTS)/6_final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v
+	$(PYTHON) scripts/fourstate.py --netlist $(FLOW_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
-	$(PYTHON) scripts/check_cells.py --final $(ECO_RESULTS)/6_final.odb
-	CLOCK_REPORT_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/clock_report.tcl
+	$(PYTHON) scripts/check_cells.py --final $(FLOW_RESULTS)/6_final.odb
+	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # the release run: every check, with the release bars (nothing may be open)
-signoff: eco views
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out build/signoff/release
 	$(MAKE) check-views
 	$(MAKE) own-checks
 
 # layout picture of the README, from the released database
 LAYOUT_WORK := build/layout_picture
-picture: eco
+picture: final
 	mkdir -p $(LAYOUT_WORK)
-	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_DATA=$(LAYOUT_WORK)/cells.txt \
+	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DATA=$(LAYOUT_WORK)/cells.txt \
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_WORK)/cells.log
 	$(PYTHON) scripts/layout_picture.py $(LAYOUT_WORK)/cells.txt runs/layout.png

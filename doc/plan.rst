@@ -431,6 +431,51 @@ limit of 60 ps. ``scan_en`` is held constant in both
 modes and is never timed, but its 12,700 loads get a buffer tree before
 global routing.
 
+Clock targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the RTL, the floorplan, the pins and the placement of release
+1.1 and replaces the clock tree. Its targets are set against release 1.1 (run
+r13), with no timing margin given away.
+
+=========================================== ============ =================
+figure                                      1.1 (r13)    1.2 target
+=========================================== ============ =================
+clk_core skew at SS, sign-off               118 ps       70 ps at most
+clk_core mean insertion at SS, sign-off     364 ps       320 ps at most
+spread after the tree at SS (placement RC)  216 ps       110 ps at most
+hold cells in the final netlist             4,778        1,500 at most
+hold, sign-off, both modes, every corner    +2.8 ps      +5 ps at least
+setup, func, SS, sign-off                   +15.6 ps     +15.6 ps at least
+cell power at TT on the workload            26.26 mW     24.5 mW at most
+clock network power at TT                   7.70 mW      7.0 mW at most
+final cells                                 74,551       71,500 at most
+=========================================== ============ =================
+
+The spread target halves release 1.1's spread. In release 1.1 the gated
+branches reached their registers through two to four buffers below a gate that
+itself sat five to ten levels below the pin, and the spread at the gates alone
+was 164 ps (226 to 390 ps). A tree in which every register sits the same
+number of cells below the pin leaves only the differences of load and wire
+between branches, about 20 ps a level over five levels, so 110 ps is reachable
+with room. The sign-off skew is measured on extracted wires between related
+registers, and read 118 ps against 216 ps of spread in release 1.1, so 70 ps
+follows from 110 ps of spread by the same ratio with 5 ps to spare. The mean
+insertion at sign-off read 52 ps below the placement estimate in release 1.1
+(364 against 416 ps). Six cells of about 45 ps each and the wires give about
+370 ps in the placement estimate, hence 320 ps at sign-off.
+
+A hold miss needs a capture register clocked later than its launch register
+by more than the shortest path between them. Halving the spread removes most
+of the 4,390 endpoints that the repair after the tree found in release 1.1,
+and the 339 cells of the shift repair and global route are independent of
+the tree, so 1,500 cells leave room for both. Release 1.1 lost 12.2 ps of the
+15 ps flow margin between the global-route estimate and sign-off at FF. With
++5 ps required at sign-off, the flow margin becomes 5 + 12.2 = 17.2 ps, rounded
+up to 20 ps for the scatter of that loss. Cell power falls with the dummy
+loads and about 3,000 hold cells that the new tree does not need, and the
+final cell count follows from the same cells.
+
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -50,13 +50,10 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-# r10 repaired hold to +5.0 ps at global route and read -4.5 ps at FF in sign-off, so
-# 9.5 ps go between the global-route estimate and extraction.
-export HOLD_SLACK_MARGIN = 15
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# r12 repaired hold to +15 ps at global route and read +2.8 ps at FF in sign-off, so 12.2 ps
+# go between the global-route estimate and extraction. With +5 ps required at sign-off the
+# margin is 20 ps.
+export HOLD_SLACK_MARGIN = 20
 export FLOW_SDC = $(SDC_FILE)
 
 # routing

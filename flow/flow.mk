@@ -27,8 +27,7 @@ floorplan_sections = design macros corners floorplan
 place_files = $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
   flow/connect_supplies.tcl
 place_sections = design corners placement
-cts_files = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) constraints/shift.sdc flow/pre_cts.tcl flow/post_cts.tcl \
-  flow/clock_leaves.tcl flow/shift_hold.tcl
+cts_files = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) constraints/shift.sdc flow/clock_tree.tcl flow/shift_hold.tcl
 cts_sections = design corners clock.tree
 grt_files = $(FLOW_RESULTS)/4_cts.odb flow/pre_route.tcl flow/scan_enable_tree.tcl
 grt_sections = design corners clock.tree routing
@@ -69,9 +68,10 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sum
 	$(FLOW_ORFS) do-place
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# The clock tree is the project's own script in place of the ORFS stage.
 cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sum
-	$(FLOW_ORFS) do-cts
+	$(FLOW_ORFS) run RUN_SCRIPT=flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 # Global routing is a stage of its own, so that its timing and congestion can be read

@@ -1,7 +1,7 @@
 # hand-off views of the routed macro
 
 VIEWS_DIR ?= build/views
-VIEWS_FROM ?= build/flow/results/asap7/lunella_rsp/eco
+VIEWS_FROM ?= build/flow/results/asap7/lunella_rsp/base
 VIEWS_ODB := $(VIEWS_FROM)/6_final.odb
 VIEWS_NAME := lunella_rsp
 VIEWS_WORK := $(VIEWS_DIR)/work

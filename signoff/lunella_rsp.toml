@@ -2,22 +2,14 @@ include = "signoff/lunella_rsp.limits.toml"
 design = "design.json"
 patience = 4
 
-# variant "eco" is release 1.1, the ECO on the routed database of the base flow; "base" is
-# release 1.0
 [vars]
 flow = "build/flow"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "$flow/results/asap7/lunella_rsp/base/1_2_yosys.v"
 odb = "$flow/results/asap7/lunella_rsp/$variant/6_final.odb"
 gds = "$flow/results/asap7/lunella_rsp/$variant/6_final.gds"
-
-[frozen]
-start = "$flow/results/asap7/lunella_rsp/base/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["eco1_*", "fault"]
-reason = "the ECO adds one buffer (eco1_buffer_*) between the port net fault and its old driver, whose net becomes eco1_net_*"
 
 [[mode]]
 name = "func"
