@@ -417,19 +417,49 @@ Clock gating and the clock tree
 
 The RTL gates its register groups with ``clock_gate`` wrappers around the
 kit's ICG, whose test enable is ``scan_en``. Synthesis infers further gates
-only for flops on an ungated clock, so every gated branch is one gate deep,
-because gates in series made the tree builder pad the register branch by about
-200 ps (runs/r04b_cts_nested_gates.rst). The tree is built of BUFx12 with its
-wires estimated on M5. The SRAM clock pins are taken off the tree builder's
-macro branch, and each gets a copy of the nearest register leaf buffer,
-placed beside the pin and fed from that buffer's own input, so that the
-macros are clocked at the leaf level through a short wire. A leaf whose sinks
-and buffer spread over more than 30 um is split into groups of at most 20 um,
-and each group more than 10 um from the buffer gets a copy of it at its
-centre. This holds the clock-pin slew at TT to 30 ps (run r12) against a
-limit of 60 ps. ``scan_en`` is held constant in both
-modes and is never timed, but its 12,700 loads get a buffer tree before
-global routing.
+only for flops on an ungated clock, so every gated branch is one gate deep
+(runs/r04b_cts_nested_gates.rst). clk_core has 119 gates over 11,922
+registers, 528 ungated registers and 10 SRAM clock pins. clk_cfg has one
+gate over 44 registers and 38 ungated registers.
+
+flow/clock_tree.tcl builds the tree from the placed sinks, so that every
+register and SRAM clock pin sits the same number of cells below its clock pin:
+
+========= ================================ ================== =====================
+level     cell                             placed at          drives
+========= ================================ ================== =====================
+root      BUFx24                           core edge, at pin  trunk (clk_core) or
+                                                              gates (clk_cfg)
+trunk     BUFx16f                          centre of gates    4 level-1 buffers
+level 1   BUFx16f                          centre of quarter  4 level-2 buffers
+level 2   BUFx12f                          centre of quarter  about 8 gates
+gate      ICG, or BUFx4 for ungated sinks  centre of branches its driver only
+driver    BUFx6f to BUFx24, sized          beside the gate    its branch buffers
+branch    BUFx12                           centre of leaves   at most 8 leaves
+                                                              within 40 um
+leaf      BUFx12                           centre of sinks    at most 20 sinks
+                                                              within 25 um
+========= ================================ ================== =====================
+
+The trunk and the two levels of four split the gates by halving their
+placement at the median of the longer side, so each level-2 buffer takes about
+eight gates that lie close together. Each gate is moved to the centre of its
+branch buffers and drives one buffer beside it, so every gate sees the same
+load of one input and a short wire whatever the size of its group. Ungated
+registers and SRAM clock pins are grouped in the same way, and each group of
+up to four branches hangs below a BUFx4 that stands in for the gate's delay.
+Each SRAM clock pin has a leaf of its own beside the pin, outside the macro's
+halo. The leaves and branches are made by halving each group's sinks until a
+group fits its count and span.
+
+After placement is legalized, each driver is given the size, BUFx6f to BUFx24,
+that brings the mean arrival of its registers closest to the median of all
+branches at SS with placement parasitics (two passes). Clock wires are
+estimated on M5 and routed with the clock non-default rule. The tree stage
+then repairs setup and hold with the 20 ps hold margin, and a second session
+repairs hold in shift with scan_en free (flow/shift_hold.tcl).
+``scan_en`` is held constant in both modes and is never timed, but its 12,700
+loads get a buffer tree before global routing.
 
 Clock targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -245,6 +245,25 @@ foreach clock {clk_core clk_cfg} {
 }
 foreach cell [lsort [array names clock_cells]] { puts "clock_tree: $clock_cells($cell) $cell" }
 
+# double spacing above the branches
+# The distribution and driver nets run up to 100 um beside signal wires, so they keep twice
+# the layer's spacing against coupling. Branch and leaf nets stay on the default rule.
+set rule [odb::dbTechNonDefaultRule_create $block clock_double_spacing]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} continue
+  set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+set spaced 0
+foreach net [$block getNets] {
+  if {[regexp {^ctree_clk_\w+_(root|trunk|level\d|driver)_?\d*_net$} [$net getName]]} {
+    $net setNonDefaultRule $rule
+    incr spaced
+  }
+}
+puts "clock_tree: $spaced nets on clock_double_spacing"
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
