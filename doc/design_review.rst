@@ -5,7 +5,10 @@ The first version of the architecture was examined by reading alone, against
 the statement of work's requirements. Concrete cases were worked through its
 schedule, stall, slot and reset rules, and a fault was recorded only where such
 a case showed it. Rows 25 to 27 were found later by reading the architecture
-again in the same way, and row 28 by the view check on the routed macro. The
+again in the same way, and row 28 by the view check on the routed macro.
+Rows 29 to 41 come from the same kind of review of the release 1.2 clock
+structure (plan.rst, Clock gating and the clock tree), given only the
+requirements and that section and worked with the kit's Liberty figures. The
 fix column gives the rule as the specification (plan.rst) and the interface
 specification (interface.rst) now state it, and the last column names the run
 that covers the case. Results are kept in verification.rst and runs/.
@@ -275,9 +278,110 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
      - low
      - An ECO on the routed database puts a BUFx4 at the core edge beside
        the pin, so the port net is short and the long wire lies inside the
-       model's arc (flow/eco_list.tcl, release 1.1).
+       model's arc (flow/eco_list.tcl, release 1.1). Release 1.2 places the
+       same buffer in the tree stage (flow/clock_tree.tcl).
      - runs/r13_eco_fault.rst, scripts/check_views.py on the views of
        release 1.1, sign-off with ``[frozen]``
+
+   * - 29
+     - One driver cannot bring a wide gate's branch net to the median: by the
+       Liberty model a gate over 800 registers stays 38 ps late at SS after
+       the best size. r14's latest branches are the widest gates
+       (``u_primary/u_gate_beat``, 97 um, up to 428 ps, and
+       ``u_checker/u_gate_queue``, 179 um, up to 404 ps, against a mean of
+       352 ps).
+     - high
+     - Open in 1.2. Several drivers under one gate, or a gate split into
+       copies sharing its enable, each driving at most two branches.
+     - runs/r14_clock_tree.rst (tree by level and by gate)
+   * - 30
+     - The SRAM pins share stand-ins with ungated groups of up to four
+       branches without a span limit, which by the model leaves them 42 ps
+       late at SS.
+     - high
+     - r14 measured the SRAM pins at 347.6 to 369.8 ps against a mean of
+       352.3 ps at SS, so the case read 17.5 ps late. Each macro on a stand-in
+       of its own was tried in a4 and not kept (row 36).
+     - runs/r14_clock_tree.rst, attempt a4
+   * - 31
+     - The insertion derivation counted six cells where the structure has
+       eight, so the 320 ps target was derived with no room.
+     - medium
+     - Derivation corrected in plan.rst (Clock targets of release 1.2). The
+       target is kept as set.
+     - sign-off mean insertion of release 1.2 (README)
+   * - 32
+     - In shift both clocks leave one tester edge and clk_cfg's tree is five
+       cells to clk_core's eight, so cfg-to-core links miss hold by about
+       145 ps at FF before repair.
+     - medium
+     - The shift session repairs them with delay cells (369 in r14), as in
+       release 1.1. Balancing clk_cfg would turn the core-to-cfg links the
+       other way under clk_cfg's 100 ps hold uncertainty.
+     - sign-off hold in shift
+   * - 33
+     - Drivers sized at SS cancel wire differences with cell delay, which
+       shrinks at FF, so two quarters balanced at SS can differ by 13 ps at FF.
+     - medium
+     - Open. r14 spreads 113 ps at SS and 56 ps at FF (placement parasitics).
+       Sizing on the worse of SS and FF is not done.
+     - runs/r14_clock_tree.rst, sign-off hold at FF
+   * - 34
+     - The hold-cell target assumed that halving the spread removes most
+       endpoints, but scan links keep only about 7.5 ps above the 20 ps margin
+       at FF with no skew, and less between leaves.
+     - medium
+     - Confirmed: 8,255 of the pins behind r14's hold cells are scan-in pins,
+       and leaves drawn along the chains (a5) left 10,652 endpoints. The
+       target stays open (README).
+     - runs/r14_clock_tree.rst (Hold cells)
+   * - 35
+     - By the inventory the clock network draws 8.7 to 10 mW at TT with BUFx12
+       leaves and branches, above the 7.0 mW target. BUFx6f has the same
+       input and about half the internal energy.
+     - medium
+     - BUFx6f leaves and branches were tried in a4, whose spread grew to
+       192 ps, so 1.2 keeps BUFx12. The measured figure is in the README.
+     - sign-off power, scripts/power_groups.tcl
+   * - 36
+     - Moving a gate to its branches' centre lengthens its enable path by up
+       to 37 ps at SS.
+     - medium
+     - Kept: a4 left the gates by their enable logic, and the gate then drove
+       up to 100 um of wire and took 29 to 130 ps (22 to 74 ps moved). r14's
+       setup was -100 ps before the repair after the tree and +1.3 ps after.
+     - runs/r14_clock_tree.rst, sign-off setup
+   * - 37
+     - Drivers aim at the median branch while the port check measures port
+       registers against the mean arrival.
+     - low
+     - Open in 1.2. a4 and a5 aimed at the register-weighted mean.
+     - scripts/clock_report.tcl on the routed database (README)
+   * - 38
+     - The spread derivation counted five levels and the skew arithmetic gave
+       5 ps to spare where it gives 10.
+     - low
+     - Derivation corrected in plan.rst.
+     - plan.rst
+   * - 39
+     - "Every gate sees the same load" is not true: the driver's input is
+       1.1 to 2.3 fF, which moves an ICGx1 by 7 ps at SS.
+     - low
+     - Wording corrected in plan.rst. Sizing re-times the gate with each
+       driver size.
+     - plan.rst
+   * - 40
+     - ``scan_en`` was said never to be timed, but the shift session leaves it
+       free and times it from its port.
+     - low
+     - Wording corrected in plan.rst.
+     - plan.rst
+   * - 41
+     - Leaf nets are estimated on M5 but route on M2 and M3, so the far sink
+       of a 20-sink leaf is about 5 ps later than estimated, inside a branch.
+     - low
+     - Open. Balancing again on global-route parasitics is not done.
+     - sign-off hold and skew
 
 The same reading found these sound: the macro area of 8,193 um2, the core of
 about 207 x 138 um estimated before synthesis with a 100.3 um macro row and

@@ -377,12 +377,12 @@ Longer back-pressure only slows the slice. The stall keeps the data correct.
 Clocks, resets and modes
 ------------------------
 
-========= ======= ============================= ===================
-clock     port    period                        uncertainty (s, h)
-========= ======= ============================= ===================
-clk_core  clk_core 941 ps (1.0625 GHz)          30 ps, 8 ps
-clk_cfg   clk_cfg  4.0 ns, asynchronous to core 100 ps, 100 ps
-========= ======= ============================= ===================
+========= ======== ============================= ===================
+clock     port     period                        uncertainty (s, h)
+========= ======== ============================= ===================
+clk_core  clk_core 941 ps (1.0625 GHz)           30 ps, 8 ps
+clk_cfg   clk_cfg  4.0 ns, asynchronous to core  100 ps, 100 ps
+========= ======== ============================= ===================
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and
 extracted parasitics. In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In
@@ -444,8 +444,9 @@ leaf      BUFx12                           centre of sinks    at most 20 sinks
 The trunk and the two levels of four split the gates by halving their
 placement at the median of the longer side, so each level-2 buffer takes about
 eight gates that lie close together. Each gate is moved to the centre of its
-branch buffers and drives one buffer beside it, so every gate sees the same
-load of one input and a short wire whatever the size of its group. Ungated
+branch buffers and drives one buffer beside it, so every gate sees one input
+(1.1 to 2.3 fF, by the driver's size) and a short wire whatever the size of its
+group. Ungated
 registers and SRAM clock pins are grouped in the same way, and each group of
 up to four branches hangs below a BUFx4 that stands in for the gate's delay.
 Each SRAM clock pin has a leaf of its own beside the pin, outside the macro's
@@ -455,11 +456,16 @@ group fits its count and span.
 After placement is legalized, each driver is given the size, BUFx6f to BUFx24,
 that brings the mean arrival of its registers closest to the median of all
 branches at SS with placement parasitics (two passes). Clock wires are
-estimated on M5 and routed with the clock non-default rule. The tree stage
-then repairs setup and hold with the 20 ps hold margin, and a second session
-repairs hold in shift with scan_en free (flow/shift_hold.tcl).
-``scan_en`` is held constant in both modes and is never timed, but its 12,700
-loads get a buffer tree before global routing.
+estimated on M5. The distribution and driver nets are routed with twice the
+layer spacing (rule ``clock_double_spacing``), and branch and leaf nets with
+the default rule. The tree stage then repairs setup and hold with the 20 ps
+hold margin, a second session repairs hold in shift with scan_en free
+(flow/shift_hold.tcl), and the global-route stage repairs again with the same
+margin.
+``scan_en`` is held constant by case analysis in both sign-off modes, and the
+flow's shift session leaves it free, so it is timed there from its port with
+the 2.0 ns shift budget. Its 12,700 loads get a buffer tree before global
+routing.
 
 Clock targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,15 +491,18 @@ final cells                                 74,551       71,500 at most
 The spread target halves release 1.1's spread. In release 1.1 the gated
 branches reached their registers through two to four buffers below a gate that
 itself sat five to ten levels below the pin, and the spread at the gates alone
-was 164 ps (226 to 390 ps). A tree in which every register sits the same
-number of cells below the pin leaves only the differences of load and wire
-between branches, about 20 ps a level over five levels, so 110 ps is reachable
-with room. The sign-off skew is measured on extracted wires between related
-registers, and read 118 ps against 216 ps of spread in release 1.1, so 70 ps
-follows from 110 ps of spread by the same ratio with 5 ps to spare. The mean
-insertion at sign-off read 52 ps below the placement estimate in release 1.1
-(364 against 416 ps). Six cells of about 45 ps each and the wires give about
-370 ps in the placement estimate, hence 320 ps at sign-off.
+was 164 ps (226 to 390 ps). In a tree in which every register sits eight cells
+below the pin, what is left is the difference of load and wire between
+branches. Driver sizing takes out the part above the drivers, and about three
+levels below them (driver, branch and leaf) keep some 30 ps each, so 110 ps is
+reachable. The sign-off skew is measured on extracted wires between related
+registers, and read 118 ps against 216 ps of spread in release 1.1. By the same
+ratio 110 ps of spread gives 60 ps, which leaves 10 ps below the 70 ps target
+if related registers share as much of the tree as before. The cells alone give
+about 250 ps of insertion at SS and the wires about 100 ps, and the mean
+insertion at sign-off read 0.875 of the placement estimate in release 1.1 (364
+against 416 ps). That puts the 1.2 tree at about 310 to 330 ps at sign-off, so
+the 320 ps target has no room.
 
 A hold miss needs a capture register clocked later than its launch register
 by more than the shortest path between them. Halving the spread removes most

@@ -20,3 +20,9 @@ r10eco3,3394a80,ECO round on r10 with every wire removed (final and GDS),4.45,0,
 r13probe,517e9c8,router check of release 1.0's routed database in the ECO setup,,,,,146,,scripts/route_probe.tcl on five 60 x 60 um windows: 56761 and 60975 markers with extraction before the check (two windows); 146 83 25 34 48 without (markers of at most 32 nm on M2 and M3 that the route stage counted clean)
 r13try1,e0b1e8d,ECO round on release 1.0's routed database (stopped in iteration 0),,,,,34,,fault port buffer with no extraction and the non-default rules off: 26 then 34 violations in the first iteration and DRT-1231 at 95% on the SE pin of a detection-output flop whose scan-enable net (net12301) had been ripped up; 19 min 37 s; peak 31.8 GB
 r13,1faf245,ECO round and final (GDS) and whole sign-off (release 1.1),15.6,0,2.8,0,0,11408,BUFx4_ASAP7_75t_R at the fault pin; 3 nets routed incrementally (fault and its driver net and net12301) in 3 iterations (60 1 0); make eco 48 min 26 s at 12 threads; SIGNOFF PASS with --release (31 passed; frozen: 1 cell added and 259 nets rerouted of which 256 only in TAPER marks); check_views PASS with fault 0.35 ps later flat than the model
+a1,uncommitted,tree stage (scratch; root trunk two levels gate leaf),-2.0,,,,,,scripts/tree_report.tcl at SS: 259.7 to 466.9 ps (spread 207 ps) mean 379 ps; gate stage 24 to 180 ps; hold repair stopped early (RSZ-0064) after 55 cells at the 15 ps margin; runs/r14_clock_tree.rst
+a2,uncommitted,tree stage (scratch; branch level below each gate; no trunk),3.3,,,,,,295 to 455 ps (spread 160 ps) mean 395 ps; root to level 1 112 to 149 ps; gate stage 24 to 124 ps; hold repair stopped early after 43 cells; runs/r14_clock_tree.rst
+r14cts,cc10346,tree stage and shift hold session (release 1.2 tree),1.3,,20.0,,,,314.7 to 428.1 ps (spread 113.4 ps; clock_report 112.6 ps) mean 352 ps at SS; 1573 tree cells; hold repair found 10775 endpoints at the 20 ps margin and added 4697 cells (stopped with RSZ-0064 at -34.9 ps); shift session 369 cells; 23 min 32 s with global route
+r14grt,cc10346,global route and repair,-0.22,,20.0,0,,,M2 40.3% of derated resource; 557320 um; 160 hold cells; 5226 hold cells in all so far
+a4,uncommitted,tree stage (scratch; gates left in place; BUFx6f leaves and branches; leaf sizing; SRAM stand-ins),-0.3,,,,,,309 to 501 ps (spread 192 ps) mean 404 ps; gate stage 29 to 130 ps; hold repair found 11151 endpoints and stopped early after 813 cells
+a5,uncommitted,tree stage (scratch; a4 with leaves along the scan chains),-46.6,,,,,,309 to 497 ps (spread 188 ps) mean 403 ps; hold repair found 10652 endpoints and added 8536 cells before stopping

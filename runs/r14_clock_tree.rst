@@ -1,0 +1,162 @@
+r14: release 1.2 clock tree
+===========================
+
+Release 1.2 replaces the stock tree builder with flow/clock_tree.tcl on release
+1.1's placement (3_place.odb SHA-1 581a0905, unchanged) and folds the ``fault``
+port buffer of release 1.1 into the tree stage. This record reads release
+1.1's tree, gives each tree attempt against the targets of doc/plan.rst, and
+compares the released database with release 1.1.
+
+Release 1.1's tree
+------------------
+
+scripts/tree_report.tcl walks every clock net of a placed database and writes
+each sink with its level, gate, driver and arrival, and each tree cell with
+its level. scripts/tree_tables.py tabulates them, and scripts/tree_picture.py
+draws runs/r12_tree.png. On r12's 4_cts.odb (placement parasitics, M5 clock
+wires, latest arrival)::
+
+  branch                           sinks  levels  buffers  SS insertion (ps)      FF insertion (ps)
+  clk_core, whole tree             12460  6-13    6-13     281.1 / 421.3 / 473.4  167.4 / 248.6 / 288.4
+  clk_core, ungated registers        528  13      13       425.9 / 436.7 / 461.3  254.0 / 260.4 / 278.1
+  clk_core, SRAM clock pins           10  6-13    6-13     281.1 / 372.2 / 473.4  167.4 / 224.3 / 288.4
+  u_checker_cfar/u_line_gate.u_icg   441  10      9        386.5 / 388.9 / 390.3  227.5 / 229.4 / 230.8
+  u_primary_cfar/u_line_gate.u_icg   441  11      10       423.2 / 426.6 / 430.1  245.3 / 247.6 / 250.3
+  u_spectrum_output/g_entry[9]...     67  12      11       462.8 / 464.3 / 466.3  270.8 / 272.0 / 273.9
+  clk_cfg, whole tree                 82  5       4-5      140.6 / 142.6 / 144.6   82.0 /  82.7 /  84.1
+
+The builder put the 119 clk_core gates on a tree of their own, clustered up to
+four gates within 176 um under one buffer, and the 528 ungated registers on a
+second tree. It then padded the branches against each other with 73 delay
+buffers. The gates' clock pins therefore sit 6 to 11 levels below the pin and
+arrive between 226 and 390 ps at SS, a spread of 164 ps before any register.
+Below the gates the depth follows the group's size (two levels for 81 sinks,
+three for 441), and the ungated registers sit behind six delay buffers at
+level 13. Three SRAM pins hung on copies of ungated leaves 89 to 95 um away and
+arrive at 448 to 473 ps, against 281 to 358 ps for the other seven. The
+network held 3,025 cells, 1,026 of them dummy-load inverters, and drew
+7.70 mW of the 26.26 mW in cells at TT on the workload (scripts/power_groups.tcl
+on r12, equal to sign-off's figures within 0.01%).
+
+Of the 4,807 pins that a hold cell drives, 2,458 are scan-in pins and 1,912 are
+inputs of logic cells, not registers. The 2,852 register inputs that can be
+traced to a launch register divide as follows (worst hold path at FF)::
+
+  launch kind       capture kind      endpoints
+  gated, same ICG   gated, same ICG   2226
+  gated, other ICG  gated, other ICG   260
+  gated             sram               174
+  ungated           ungated            121
+  port              gated               62
+
+So most hold cells sit on scan links and short paths inside one gate's
+branch. Within one branch the registers spread by up to 58 ps
+(``u_checker/u_gate_queue.u_icg``, 358.8 to 417.1 ps) and 53 ps
+(``u_primary/u_lane1/u_gate_partial.u_icg``), where leaf copies sit far from
+the leaf they were split from.
+
+Structure
+---------
+
+doc/plan.rst (Clock gating and the clock tree) gives the structure. Every
+register and SRAM clock pin sits eight cells below its pin: root, trunk, two
+levels of four, gate (or a BUFx4 standing in for it), driver, branch and leaf.
+The tree script finds the gates, registers and SRAM pins by query, builds the
+levels by halving their placement, and sizes each driver to the median branch
+arrival. runs/r14_tree.png is the released tree.
+
+Attempts
+--------
+
+Each attempt ran the tree stage on the same placed database at 12 threads (a1,
+a2, r14) or 2 threads (a4, a5). Spread and mean are scripts/tree_report.tcl at
+SS after the stage's repair. a1, a2, a4 and a5 ran in scratch folders from
+working copies of the script; their changes are described here and were not
+committed.
+
+=== ================================================== ========= ======= ========== ========
+run change and reason                                  spread ps mean ps hold cells setup ps
+=== ================================================== ========= ======= ========== ========
+a1  first structure: root, trunk, two levels, gate,    207       379     (55)       -2.0
+    leaf; gate sizes ICGx1 to ICGx5 set to the median
+a2  branch level below each gate (a1's gates drove     160       395     (43)       +3.3
+    up to 40 leaves and took 24 to 180 ps); root
+    drives level 1 directly
+r14 a driver beside each gate, gate moved to its       113       352     4,697      +1.3
+    branches' centre (a2's gates took 24 to 124 ps);
+    trunk back (a2's root took 112 to 149 ps);
+    drivers sized in place of gates; hold margin 20 ps
+a4  review fixes: gates left by their enable logic,    192       404     (813)      -0.3
+    BUFx6f leaves and branches, each SRAM on its own
+    stand-in, leaves sized to their branch,
+    register-weighted target
+a5  a4 with leaves drawn along the scan chains         188       403     (8,536)    -46.6
+=== ================================================== ========= ======= ========== ========
+
+Hold cells in parentheses come from a repair that stopped early with RSZ-0064
+(a hold miss it could not repair within margin), so they do not compare with
+r14's. a1 and a2 ran with the 15 ps margin of release 1.1. r14 is the first
+attempt of the committed script (commit cc10346) and the only one routed.
+
+r14 by level (SS, cell plus wire delay from one level's input to the next)::
+
+  level                  ps (min / mean / max)
+  root to trunk          59
+  trunk to level 1       62 / 63 / 65
+  level 1 to level 2     42 / 47 / 55
+  level 2 to gate        33 / 42 / 54
+  gate (ICGx1)           22 / 36 / 74
+  driver                 21 / 33 / 61
+  branch                 24 / 34 / 45
+  leaf                   23 / 32 / 42
+  register clock pins    315 / 352 / 428
+
+The latest branches are those of the widest gates: ``u_primary/u_gate_beat``
+(75 registers over 97 um, 411 to 428 ps) and ``u_checker/u_gate_queue`` (270
+registers over 179 um, 378 to 404 ps). One driver cannot bring a branch net of
+that span to the median, which the review found as well. The earliest are the
+small synthesized gates of 2 to 6 registers (315 to 317 ps), for which the
+slowest driver size is still 25 ps early.
+
+a4 showed that a gate left by its enable logic drives its driver through up to
+100 um of wire, and the gate stage then took 29 to 130 ps (r14: 22 to 74 ps),
+so the gate belongs beside its driver and the enable path is repaired instead.
+Sized leaves came out mostly BUFx2 to BUFx5 and slower (mean 41 against 32 ps).
+a5 formed leaves along the scan chains so that a shift link would join two
+registers of one leaf. The repair after the tree still found 10,652 hold
+endpoints (r14: 10,775), so leaf membership is not what sets them.
+
+Hold cells
+----------
+
+The repair after r14's tree found 10,775 endpoints below the 20 ps margin and
+added 4,697 cells, the shift session 369 and global routing 160, 5,226 in all.
+8,255 of the 10,913 pins that a hold cell drives are scan-in pins. At FF a
+scan link between two registers of one leaf keeps about 7.5 ps above a 20 ps
+margin with no skew (SDFHx1 clock-to-output 42 ps, scan-in hold 6.5 ps, 8 ps
+uncertainty), and 5% OCV on the clock paths that the two registers do not
+share takes about 7 ps from a link between leaves of one branch and 13 ps from
+one between gates. Nearly every scan link therefore sits within the margin,
+whatever the spread, and the 1,500-cell target cannot be reached by the tree.
+It needs a margin for scan links of their own (their estimate and extraction
+differ by little, since both registers sit on one short leaf net), or scan
+chains reordered by leaf, which changes placement.
+
+Global route
+------------
+
+No overflow (M2 at 40.3% of its derated resource, 18.3% overall, 557,320 um).
+The repair at global route ended at -0.22 ps setup at SS and +20 ps hold (the
+flow's own timing), with 160 hold cells, so detailed routing started.
+
+Routed and signed off
+---------------------
+
+ROUTED
+
+Not checked
+-----------
+
+- a1, a2, a4 and a5 were not taken to global route.
+- The tree was balanced on placement parasitics only. It was not balanced
+  again on global-route parasitics.
