@@ -164,8 +164,9 @@ foreach clock {clk_core clk_cfg} {
   set srams {}
 
   # gated branches
-  # Each gate moves to the centre of its branch buffers and drives one buffer beside it, so
-  # that every gate sees the same small load and its branches a strong driver.
+  # Each group of at most 3 branches within 40 um gets a driver at its centre, and the gate
+  # moves to the centre of its drivers, so that a wide gate's branches are not all hung on
+  # one long net.
   foreach load [clock_loads $root_net] {
     set inst [$load getInst]
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -180,9 +181,15 @@ foreach clock {clk_core clk_cfg} {
       set leaf_net [odb::dbNet_create $block ${prefix}_leaves_net]
       set branch_net [odb::dbNet_create $block ${prefix}_branches_net]
       set branches [build_branches $prefix $branch_net [build_leaves $prefix $leaf_net $sinks]]
-      lassign [centroid [points_of $branches]] x y
+      set drivers {}
+      foreach group [groups [points_of $branches] 3 [expr {40 * $micron}]] {
+        lassign [centroid $group] x y
+        set driver [clock_buffer ${prefix}_driver_[incr ::clock_driver_number] BUFx12f_ASAP7_75t_L $gated_net $x $y \
+          [lmap point $group {lindex $point 0}]]
+        lappend drivers [$driver findITerm A]
+      }
+      lassign [centroid [points_of $drivers]] x y
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-      clock_buffer ${prefix}_driver_[incr ::clock_driver_number] BUFx12f_ASAP7_75t_L $gated_net $x $y $branches
       odb::dbNet_destroy $leaf_net
       odb::dbNet_destroy $branch_net
       lappend taps $load
@@ -276,20 +283,16 @@ estimate_parasitics -placement
 
 # driver sizes
 # Each driver takes the size that brings the mean arrival at its registers closest to the
-# median of all branches.
+# mean arrival of all registers of its clock, which the port budgets count from.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
 }
 
-proc driver_of {tap} {
-  [lindex [clock_loads [output_net [$tap getInst]]] 0] getInst
-}
-
-proc branch_sinks {tap} {
-  set loads [list [[driver_of $tap] findITerm A]]
-  for {set level 0} {$level < 3} {incr level} {
+proc driver_sinks {driver} {
+  set loads [clock_loads [output_net $driver]]
+  for {set level 0} {$level < 2} {incr level} {
     set next {}
     foreach load $loads { lappend next {*}[clock_loads [output_net [$load getInst]]] }
     set loads $next
@@ -297,7 +300,7 @@ proc branch_sinks {tap} {
   lmap sink $loads { sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
 }
 
-proc branch_arrival {pins} {
+proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   expr {$total / [llength $pins]}
@@ -306,21 +309,25 @@ proc branch_arrival {pins} {
 set driver_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach clock {clk_core clk_cfg} {
-  set taps [dict get $taps_of $clock]
   set pins_of [dict create]
-  foreach tap $taps { dict set pins_of $tap [branch_sinks $tap] }
+  set all_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match ctree_${clock}_driver_* [$inst getName]]} continue
+    set pins [driver_sinks $inst]
+    dict set pins_of $inst $pins
+    lappend all_pins {*}$pins
+  }
   for {set pass 1} {$pass <= 2} {incr pass} {
-    set arrivals [lsort -real [lmap tap $taps { branch_arrival [dict get $pins_of $tap] }]]
-    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    puts [format "clock_tree: %s pass %d, branch means %.1f to %.1f ps, target %.1f ps" $clock $pass \
-      [lindex $arrivals 0] [lindex $arrivals end] $target]
-    foreach tap $taps {
-      set driver [driver_of $tap]
+    set target [mean_arrival $all_pins]
+    set arrivals [lsort -real [lmap driver [dict keys $pins_of] { mean_arrival [dict get $pins_of $driver] }]]
+    puts [format "clock_tree: %s pass %d, %d drivers, branch means %.1f to %.1f ps, target %.1f ps" $clock $pass \
+      [dict size $pins_of] [lindex $arrivals 0] [lindex $arrivals end] $target]
+    dict for {driver pins} $pins_of {
       set best ""
       set best_error inf
       foreach size $driver_sizes {
         $driver swapMaster [master $size]
-        set error [expr {abs([branch_arrival [dict get $pins_of $tap]] - $target)}]
+        set error [expr {abs([mean_arrival $pins] - $target)}]
         if {$error < $best_error} {
           set best $size
           set best_error $error
@@ -329,12 +336,12 @@ foreach clock {clk_core clk_cfg} {
       $driver swapMaster [master $best]
     }
   }
-  set arrivals [lsort -real [lmap tap $taps { branch_arrival [dict get $pins_of $tap] }]]
-  puts [format "clock_tree: %s branch means %.1f to %.1f ps after sizing" $clock [lindex $arrivals 0] [lindex $arrivals end]]
-  foreach tap $taps {
-    set driver [driver_of $tap]
-    puts [format "clock_tree: branch %s %s %d sinks %.1f ps" [[$tap getInst] getName] [[$driver getMaster] getName] \
-      [llength [dict get $pins_of $tap]] [branch_arrival [dict get $pins_of $tap]]]
+  set arrivals [lsort -real [lmap driver [dict keys $pins_of] { mean_arrival [dict get $pins_of $driver] }]]
+  puts [format "clock_tree: %s branch means %.1f to %.1f ps after sizing, mean %.1f ps" $clock \
+    [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $all_pins]]
+  dict for {driver pins} $pins_of {
+    puts [format "clock_tree: driver %s %s %d sinks %.1f ps" [$driver getName] [[$driver getMaster] getName] \
+      [llength $pins] [mean_arrival $pins]]
   }
 }
 detailed_placement
@@ -347,6 +354,10 @@ report_worst_slack -min
 # 11,602 cells here, so the delay cells are freed for the repair.
 unset_dont_use [get_lib_cells */HB*]
 
+# setup margin
+# Sign-off must keep release 1.1's +15.6 ps at SS, and r14's flow read 2.5 ps less at global
+# route than after routing, so the repairs keep 16 ps of setup margin.
+set ::env(SETUP_SLACK_MARGIN) 16
 repair_timing_helper
 detailed_placement
 check_placement -verbose

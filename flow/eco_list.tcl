@@ -7,13 +7,8 @@
 #   reroute_nets NETS              (names or glob patterns of nets whose wires are removed as
 #                                   well, such as nets that DRT-1231 names)
 
-# fault port buffer
-# The port buffer of fault sits 97 um from its west-edge pin, and the timing model lumps that
-# wire onto it, so the model's clock-to-output came out 6 to 8 ps early. A buffer at the pin
-# leaves the model a 5 fF port load and puts the long wire inside the arc.
+# hold repair
+# Release 1.2 places the fault port buffer of release 1.1 in the tree stage, so the list holds
+# the repair that a hold miss at the top level would call for.
 eco_round func {slow fast}
-buffer_port BUFx4_ASAP7_75t_R fault
-# The first route of this round stopped on the SE pin of a detection-output flop, whose scan
-# enable net it had ripped up and for which the session's pin access had no access point
-# (DRT-1231), so that net is routed again from its guide as well.
-reroute_nets {net12301}
+hold_repair 20
