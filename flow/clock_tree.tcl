@@ -164,9 +164,9 @@ foreach clock {clk_core clk_cfg} {
   set srams {}
 
   # gated branches
-  # Each group of at most 3 branches within 40 um gets a driver at its centre, and the gate
-  # moves to the centre of its drivers, so that a wide gate's branches are not all hung on
-  # one long net.
+  # Each gate moves to the centre of its branch buffers and drives one buffer beside it, so
+  # that the gate's own net is short whatever the size of its group. Drivers under one gate
+  # for groups of its branches put the gate back on a long net (r15).
   foreach load [clock_loads $root_net] {
     set inst [$load getInst]
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -181,15 +181,9 @@ foreach clock {clk_core clk_cfg} {
       set leaf_net [odb::dbNet_create $block ${prefix}_leaves_net]
       set branch_net [odb::dbNet_create $block ${prefix}_branches_net]
       set branches [build_branches $prefix $branch_net [build_leaves $prefix $leaf_net $sinks]]
-      set drivers {}
-      foreach group [groups [points_of $branches] 3 [expr {40 * $micron}]] {
-        lassign [centroid $group] x y
-        set driver [clock_buffer ${prefix}_driver_[incr ::clock_driver_number] BUFx12f_ASAP7_75t_L $gated_net $x $y \
-          [lmap point $group {lindex $point 0}]]
-        lappend drivers [$driver findITerm A]
-      }
-      lassign [centroid [points_of $drivers]] x y
+      lassign [centroid [points_of $branches]] x y
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+      clock_buffer ${prefix}_driver_[incr ::clock_driver_number] BUFx12f_ASAP7_75t_L $gated_net $x $y $branches
       odb::dbNet_destroy $leaf_net
       odb::dbNet_destroy $branch_net
       lappend taps $load
