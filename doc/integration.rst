@@ -9,15 +9,15 @@ given in plan.rst and the port protocol in interface.rst.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database of the ECO
-stage, build/flow/results/asap7/lunella_rsp/eco/6_final.odb, into build/views/.
+``make views`` writes the hand-off views from the routed database of the base
+flow, build/flow/results/asap7/lunella_rsp/base/6_final.odb, into build/views/.
 VIEWS_FROM names another folder holding 6_final.odb and 6_final.gds, and
 VIEWS_DIR another output folder, as in ``make views
 VIEWS_FROM=build/r10/results/asap7/lunella_rsp/base VIEWS_DIR=build/views_work``.
 Each OpenROAD session leaves its script and log in the work/ folder of
-VIEWS_DIR. The LEF, Liberty and SDC files of release 1.1 (runs/r13_eco_fault.rst)
-are also committed under views/. Those of release 1.0 (run r12) are in the
-repository at commit c6c9089.
+VIEWS_DIR. The LEF, Liberty and SDC files of release 1.2 (runs/r14_clock_tree.rst)
+are also committed under views/. Those of release 1.1 are in the repository at
+commit d4d9dc5 and those of release 1.0 (run r12) at commit c6c9089.
 
 .. list-table::
    :header-rows: 1

@@ -93,9 +93,11 @@ a4  review fixes: gates left by their enable logic,    192       404     (813)  
 a5  a4 with leaves drawn along the scan chains         188       403     (8,536)    -46.6
 === ================================================== ========= ======= ========== ========
 
-Hold cells in parentheses come from a repair that stopped early with RSZ-0064
-(a hold miss it could not repair within margin), so they do not compare with
-r14's. a1 and a2 ran with the 15 ps margin of release 1.1. r14 is the first
+The hold-cell column gives the count that the repair after the tree reports.
+Those in parentheses come from a repair that stopped early with RSZ-0064 (a
+hold miss it could not repair within margin), so they do not compare with
+r14's, and the databases hold more HB cells than the messages count (r14:
+9,543 after the tree stage, see Hold cells). a1 and a2 ran with the 15 ps margin of release 1.1. r14 is the first
 attempt of the committed script (commit cc10346) and the only one routed.
 
 r14 by level (SS, cell plus wire delay from one level's input to the next)::
@@ -130,17 +132,22 @@ Hold cells
 ----------
 
 The repair after r14's tree found 10,775 endpoints below the 20 ps margin and
-added 4,697 cells, the shift session 369 and global routing 160, 5,226 in all.
-8,255 of the 10,913 pins that a hold cell drives are scan-in pins. At FF a
-scan link between two registers of one leaf keeps about 7.5 ps above a 20 ps
-margin with no skew (SDFHx1 clock-to-output 42 ps, scan-in hold 6.5 ps, 8 ps
-uncertainty), and 5% OCV on the clock paths that the two registers do not
-share takes about 7 ps from a link between leaves of one branch and 13 ps from
-one between gates. Nearly every scan link therefore sits within the margin,
-whatever the spread, and the 1,500-cell target cannot be reached by the tree.
-It needs a margin for scan links of their own (their estimate and extraction
-differ by little, since both registers sit on one short leaf net), or scan
-chains reordered by leaf, which changes placement.
+reported 4,697 hold buffers, the shift session 369 and global routing 160, but
+the databases hold more delay cells than those messages count: 9,543 HB cells
+after the tree stage and 9,701 in the final netlist (release 1.1: 4,777). Of
+the 10,913 pins that a hold cell drives after the tree, 8,255 are scan-in
+pins. At FF a scan link between two registers of one leaf keeps about 7.5 ps
+above a 20 ps margin with no skew (SDFHx1 clock-to-output 42 ps, scan-in hold
+6.5 ps, 8 ps uncertainty), and 5% OCV on the clock paths that the two
+registers do not share takes about 7 ps from a link between leaves of one
+branch and 13 ps from one between gates. Nearly every scan link therefore sits
+within the margin, whatever the spread, and the 1,500-cell target cannot be
+reached by the tree at this margin. The margin of 20 ps against release 1.1's
+15 ps doubled the cells and gave 2.5 ps of sign-off hold at FF (+5.29 against
++2.8 ps). A margin for scan links of their own would serve better: their
+estimate and extraction differ little, since both registers sit on one short
+leaf net (on r14, FF hold slack of scan-in pins read 0.9 ps less extracted
+than estimated at the median and 3.2 ps less at the first percentile).
 
 Global route
 ------------
@@ -148,6 +155,59 @@ Global route
 No overflow (M2 at 40.3% of its derated resource, 18.3% overall, 557,320 um).
 The repair at global route ended at -0.22 ps setup at SS and +20 ps hold (the
 flow's own timing), with 160 hold cells, so detailed routing started.
+
+r14 routed
+----------
+
+Detailed routing converged in seven iterations (18,688, 1,862, 1,096, 18, 2,
+2, 0) in 44 min 44 s at 12 threads (peak 15.0 GB), and ``make final`` took
+56 min 44 s from the global-route database. The flow's final report read
++2.28 ps setup at SS. ``signoff run --only slack,clocks`` on r14's database
+(folder timing14) passed both checks::
+
+  setup_slack_func_SS_ns 0.002277    hold_slack_func_FF_ns 0.005286
+  clock_arrival_clk_core_func_SS_ns 0.29714    clock_skew_ns 0.085092
+  port_skew_ns 0.025263    clock_slew_ps 27.278
+
+The worst setup path launches in ``u_lockstep_control/u_gate_lag`` (one of the
+late branches, clock at 341.6 ps) and captures in ``u_checker/u_lane0``: the
+tree took 13 ps from it that release 1.1's tree had given. Setup stayed
+positive but fell from release 1.1's +15.6 ps, against the target of no
+margin given away. The final netlist has 78,156 cells with 9,701 hold cells
+(scripts/check_cells.py: 78,106 final cells), against 74,551 in release 1.1.
+
+r15 and r15b
+------------
+
+r15 (commit e0cd661) gave each group of at most three branches within 40 um a
+driver of its own, so that the wide gates of row 29 of doc/design_review.rst
+would not drive all their branches over one net, and aimed the driver sizes at
+the register-weighted mean, and both repairs kept 16 ps of setup margin. The
+gates of wide groups then drove their drivers over up to 150 um with an ICGx1,
+branch means reached 690 ps before sizing, and the repair after the tree began
+at -189 ps setup and -255 ps hold. The stage was stopped. r15b (commit
+4409f99) keeps one driver a gate as in r14 with the mean target and the 16 ps
+setup margin. Its tree is r14's (315 to 428 ps at SS, clock_report 112.6 ps),
+and global route ended at +13.15 ps setup.
+
+a6 ran r15b's tree with a setup repair only and counted the register inputs
+below the 20 ps hold margin with placement and with global-route parasitics
+(func, SS and FF together)::
+
+  parasitics     pins  below 0   5 ps   10 ps   15 ps   20 ps
+  placement      D         198    346     601     971    1510
+  placement      SI        131    174     369    1780    8252
+  global route   D         207    394     627     999    1514
+  global route   SI        136    189     410    1664    7936
+
+So the global-route estimate needs as many hold cells as placement's, and the
+count is set by the margin on the scan links, not by the stage at which the
+repair runs. Most scan links sit between 15 and 20 ps, so the 20 ps margin
+takes about 6,300 more of them than 15 ps would. Extraction took 0.9 ps from a
+scan link's hold slack at the median and 3.2 ps at the first percentile
+(r14, FF), so a margin of 8 ps on scan-in pins (the +5 ps target and 3.2 ps)
+with 20 ps on every other input would leave about 1,900 endpoints to repair.
+OpenROAD's repair takes one margin, so that needs a repair in two passes.
 
 Routed and signed off
 ---------------------

@@ -22,7 +22,11 @@ r13try1,e0b1e8d,ECO round on release 1.0's routed database (stopped in iteration
 r13,1faf245,ECO round and final (GDS) and whole sign-off (release 1.1),15.6,0,2.8,0,0,11408,BUFx4_ASAP7_75t_R at the fault pin; 3 nets routed incrementally (fault and its driver net and net12301) in 3 iterations (60 1 0); make eco 48 min 26 s at 12 threads; SIGNOFF PASS with --release (31 passed; frozen: 1 cell added and 259 nets rerouted of which 256 only in TAPER marks); check_views PASS with fault 0.35 ps later flat than the model
 a1,uncommitted,tree stage (scratch; root trunk two levels gate leaf),-2.0,,,,,,scripts/tree_report.tcl at SS: 259.7 to 466.9 ps (spread 207 ps) mean 379 ps; gate stage 24 to 180 ps; hold repair stopped early (RSZ-0064) after 55 cells at the 15 ps margin; runs/r14_clock_tree.rst
 a2,uncommitted,tree stage (scratch; branch level below each gate; no trunk),3.3,,,,,,295 to 455 ps (spread 160 ps) mean 395 ps; root to level 1 112 to 149 ps; gate stage 24 to 124 ps; hold repair stopped early after 43 cells; runs/r14_clock_tree.rst
-r14cts,cc10346,tree stage and shift hold session (release 1.2 tree),1.3,,20.0,,,,314.7 to 428.1 ps (spread 113.4 ps; clock_report 112.6 ps) mean 352 ps at SS; 1573 tree cells; hold repair found 10775 endpoints at the 20 ps margin and added 4697 cells (stopped with RSZ-0064 at -34.9 ps); shift session 369 cells; 23 min 32 s with global route
-r14grt,cc10346,global route and repair,-0.22,,20.0,0,,,M2 40.3% of derated resource; 557320 um; 160 hold cells; 5226 hold cells in all so far
+r14cts,cc10346,tree stage and shift hold session (release 1.2 tree),1.3,,20.0,,,,314.7 to 428.1 ps (spread 113.4 ps; clock_report 112.6 ps) mean 352 ps at SS; 1573 tree cells; hold repair found 10775 endpoints at the 20 ps margin and reported 4697 hold buffers (stopped with RSZ-0064 at -34.9 ps); shift session reported 369; the database after both holds 9543 HB cells; 23 min 32 s with global route
+r14grt,cc10346,global route and repair,-0.22,,20.0,0,,,M2 40.3% of derated resource; 557320 um; repair reported 160 hold buffers; the final netlist holds 9701 HB cells
 a4,uncommitted,tree stage (scratch; gates left in place; BUFx6f leaves and branches; leaf sizing; SRAM stand-ins),-0.3,,,,,,309 to 501 ps (spread 192 ps) mean 404 ps; gate stage 29 to 130 ps; hold repair found 11151 endpoints and stopped early after 813 cells
 a5,uncommitted,tree stage (scratch; a4 with leaves along the scan chains),-46.6,,,,,,309 to 497 ps (spread 188 ps) mean 403 ps; hold repair found 10652 endpoints and added 8536 cells before stopping
+r14sta,cc10346,sign-off slack and clocks on r14's routed database (--only slack clocks),2.28,0,5.29,,,,setup +2.28 ps at SS and hold +5.29 ps at FF (sign-off extraction); slack 36 of 36 and clocks 16 of 16 passed; release 1.1 had +15.6 ps setup
+r15,e0cd661,tree stage (stopped in its hold repair),-189,,-254.6,,,,a driver per group of at most 3 branches within 40 um; branch means 306 to 690 ps before sizing and 316 to 422 ps after; 11338 hold endpoints; stopped because the gate of a wide group drove its drivers over a long net
+r15b,4409f99,tree stage and global route (release 1.2 candidate),13.15,,20.0,0,,,r14's tree (one driver a gate) with the mean target and 16 ps setup margin in both repairs; setup +16.2 ps after the tree stage and +13.15 ps at global route (flow's timing); 9473 HB cells after the tree stage
+a6,4409f99 with a setup-only repair,tree stage and global route (scratch count of hold endpoints),,,,,,,register inputs below 20 ps hold slack with placement parasitics: 1510 D and 8252 SI; with global-route parasitics: 1514 D and 7936 SI; below 15 ps: 971 and 1780 (placement)

@@ -128,6 +128,8 @@ foreach group {macro clock sequential combinational cells} {
   set count($group) 0
 }
 set leakage_rows {}
+set hold_mw 0.0
+set hold_cells 0
 foreach name [array names power] {
   set master $master_of($name)
   incr instances_of($master)
@@ -158,6 +160,10 @@ foreach name [array names power] {
     set kind other
   }
   lappend leakage_rows [list $vt $kind [lindex $power($name) 2]]
+  if {$kind eq "hold"} {
+    set hold_mw [expr {$hold_mw + [tcl::mathop::+ {*}$power($name)]}]
+    incr hold_cells
+  }
 }
 set cells_mw [expr {$total_mw - $liberty_macro_mw}]
 set group_mw [tcl::mathop::+ {*}$sum(cells)]
@@ -205,6 +211,7 @@ puts ""
 puts [format "POWER total=%.3f macros=%.3f cells=%.3f clock=%.3f sequential=%.3f combinational=%.3f leakage=%.4f" \
   $total_mw $macro_mw $group_mw [tcl::mathop::+ {*}$sum(clock)] [tcl::mathop::+ {*}$sum(sequential)] \
   [tcl::mathop::+ {*}$sum(combinational)] [lindex $sum(cells) 2]]
+puts [format "hold cells (HB*) %d, %.3f mW of the combinational group" $hold_cells $hold_mw]
 puts ""
 
 # leakage table, uW and cell count
