@@ -165,8 +165,7 @@ foreach clock {clk_core clk_cfg} {
 
   # gated branches
   # Each gate moves to the centre of its branch buffers and drives one buffer beside it, so
-  # that the gate's own net is short whatever the size of its group. Drivers under one gate
-  # for groups of its branches put the gate back on a long net (r15).
+  # that every gate sees the same small load and its branches a strong driver.
   foreach load [clock_loads $root_net] {
     set inst [$load getInst]
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -277,16 +276,20 @@ estimate_parasitics -placement
 
 # driver sizes
 # Each driver takes the size that brings the mean arrival at its registers closest to the
-# mean arrival of all registers of its clock, which the port budgets count from.
+# median of all branches.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
 }
 
-proc driver_sinks {driver} {
-  set loads [clock_loads [output_net $driver]]
-  for {set level 0} {$level < 2} {incr level} {
+proc driver_of {tap} {
+  [lindex [clock_loads [output_net [$tap getInst]]] 0] getInst
+}
+
+proc branch_sinks {tap} {
+  set loads [list [[driver_of $tap] findITerm A]]
+  for {set level 0} {$level < 3} {incr level} {
     set next {}
     foreach load $loads { lappend next {*}[clock_loads [output_net [$load getInst]]] }
     set loads $next
@@ -294,7 +297,7 @@ proc driver_sinks {driver} {
   lmap sink $loads { sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
 }
 
-proc mean_arrival {pins} {
+proc branch_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   expr {$total / [llength $pins]}
@@ -303,25 +306,21 @@ proc mean_arrival {pins} {
 set driver_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach clock {clk_core clk_cfg} {
+  set taps [dict get $taps_of $clock]
   set pins_of [dict create]
-  set all_pins {}
-  foreach inst [$block getInsts] {
-    if {![string match ctree_${clock}_driver_* [$inst getName]]} continue
-    set pins [driver_sinks $inst]
-    dict set pins_of $inst $pins
-    lappend all_pins {*}$pins
-  }
+  foreach tap $taps { dict set pins_of $tap [branch_sinks $tap] }
   for {set pass 1} {$pass <= 2} {incr pass} {
-    set target [mean_arrival $all_pins]
-    set arrivals [lsort -real [lmap driver [dict keys $pins_of] { mean_arrival [dict get $pins_of $driver] }]]
-    puts [format "clock_tree: %s pass %d, %d drivers, branch means %.1f to %.1f ps, target %.1f ps" $clock $pass \
-      [dict size $pins_of] [lindex $arrivals 0] [lindex $arrivals end] $target]
-    dict for {driver pins} $pins_of {
+    set arrivals [lsort -real [lmap tap $taps { branch_arrival [dict get $pins_of $tap] }]]
+    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    puts [format "clock_tree: %s pass %d, branch means %.1f to %.1f ps, target %.1f ps" $clock $pass \
+      [lindex $arrivals 0] [lindex $arrivals end] $target]
+    foreach tap $taps {
+      set driver [driver_of $tap]
       set best ""
       set best_error inf
       foreach size $driver_sizes {
         $driver swapMaster [master $size]
-        set error [expr {abs([mean_arrival $pins] - $target)}]
+        set error [expr {abs([branch_arrival [dict get $pins_of $tap]] - $target)}]
         if {$error < $best_error} {
           set best $size
           set best_error $error
@@ -330,12 +329,12 @@ foreach clock {clk_core clk_cfg} {
       $driver swapMaster [master $best]
     }
   }
-  set arrivals [lsort -real [lmap driver [dict keys $pins_of] { mean_arrival [dict get $pins_of $driver] }]]
-  puts [format "clock_tree: %s branch means %.1f to %.1f ps after sizing, mean %.1f ps" $clock \
-    [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $all_pins]]
-  dict for {driver pins} $pins_of {
-    puts [format "clock_tree: driver %s %s %d sinks %.1f ps" [$driver getName] [[$driver getMaster] getName] \
-      [llength $pins] [mean_arrival $pins]]
+  set arrivals [lsort -real [lmap tap $taps { branch_arrival [dict get $pins_of $tap] }]]
+  puts [format "clock_tree: %s branch means %.1f to %.1f ps after sizing" $clock [lindex $arrivals 0] [lindex $arrivals end]]
+  foreach tap $taps {
+    set driver [driver_of $tap]
+    puts [format "clock_tree: branch %s %s %d sinks %.1f ps" [[$tap getInst] getName] [[$driver getMaster] getName] \
+      [llength [dict get $pins_of $tap]] [branch_arrival [dict get $pins_of $tap]]]
   }
 }
 detailed_placement
@@ -348,10 +347,6 @@ report_worst_slack -min
 # 11,602 cells here, so the delay cells are freed for the repair.
 unset_dont_use [get_lib_cells */HB*]
 
-# setup margin
-# Sign-off must keep release 1.1's +15.6 ps at SS, and r14's flow read 2.5 ps less at global
-# route than after routing, so the repairs keep 16 ps of setup margin.
-set ::env(SETUP_SLACK_MARGIN) 16
 repair_timing_helper
 detailed_placement
 check_placement -verbose

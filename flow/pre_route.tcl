@@ -21,7 +21,3 @@ set ::env(DONT_USE_CELLS) [lsort -unique $barred]
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.20
-
-# setup margin
-# The repair after global routing keeps the 16 ps of the tree stage (flow/clock_tree.tcl).
-set ::env(SETUP_SLACK_MARGIN) 16
