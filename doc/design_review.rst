@@ -331,9 +331,10 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
        endpoints, but scan links keep only about 7.5 ps above the 20 ps margin
        at FF with no skew, and less between leaves.
      - medium
-     - Confirmed: 8,255 of the pins behind r14's hold cells are scan-in pins,
-       and leaves drawn along the chains (a5) left 10,652 endpoints. The
-       target stays open (README).
+     - Confirmed: with r14's tree and no hold repair, 8,252 scan-in pins and
+       1,510 other inputs lie below the 20 ps margin (a6), and leaves drawn
+       along the chains (a5) left 10,652 endpoints. Release 1.2 has 9,701 hold
+       cells. The target stays open (README).
      - runs/r14_clock_tree.rst (Hold cells)
    * - 35
      - By the inventory the clock network draws 8.7 to 10 mW at TT with BUFx12
@@ -341,7 +342,9 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
        input and about half the internal energy.
      - medium
      - BUFx6f leaves and branches were tried in a4, whose spread grew to
-       192 ps, so 1.2 keeps BUFx12. The measured figure is in the README.
+       192 ps, so 1.2 keeps BUFx12. The clock network of release 1.2 draws
+       6.13 mW at TT on the workload (scripts/power_groups.tcl), inside the
+       target.
      - sign-off power, scripts/power_groups.tcl
    * - 36
      - Moving a gate to its branches' centre lengthens its enable path by up
@@ -349,7 +352,9 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
      - medium
      - Kept: a4 left the gates by their enable logic, and the gate then drove
        up to 100 um of wire and took 29 to 130 ps (22 to 74 ps moved). r14's
-       setup was -100 ps before the repair after the tree and +1.3 ps after.
+       setup was -100 ps before the repair after the tree and +1.3 ps after,
+       and +2.3 ps at sign-off on a path between two branches, not on an
+       enable.
      - runs/r14_clock_tree.rst, sign-off setup
    * - 37
      - Drivers aim at the median branch while the port check measures port

@@ -177,19 +177,22 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The power below is sign-off's figure on the workload run (test=workload, mode
-``func``, TT, 0.70 V, 51.9 us of activity) of run r12, sign-off full_r12_record.
-The block has one supply, so VDD carries the whole 61.6 mW, 88.0 mA on
-average, and VSS returns the same current.
+``func``, TT, 0.70 V, 51.9 us of activity) of release 1.2 (run r14), and the
+groups of the cells are scripts/power_groups.tcl on the same database, SPEF
+and activity. The block has one supply, so VDD carries the whole 60.1 mW,
+85.9 mA on average, and VSS returns the same current.
 
-=================================== ========
-part                                power
-=================================== ========
-clock network                       7.70 mW
-sequential cells                    8.23 mW
-combinational cells                 10.34 mW
-SRAM macros                         35.37 mW
-total                               61.63 mW
-=================================== ========
+=================================== ======== ============
+part                                power    release 1.1
+=================================== ======== ============
+clock network                       6.13 mW  7.70 mW
+sequential cells                    8.21 mW  8.23 mW
+combinational cells                 10.43 mW 10.34 mW
+of them hold cells                  0.39 mW  0.27 mW
+leakage of the cells                0.16 mW  0.17 mW
+SRAM macros                         35.37 mW 35.37 mW
+total                               60.13 mW 61.63 mW
+=================================== ======== ============
 
 Sign-off takes each macro's Liberty power at the workload and adds
 ``power.macro_mw`` of signoff/lunella_rsp.toml on top. The SRAM Liberty views
@@ -208,7 +211,7 @@ fakeregfile_64x64        Doppler sums (u_primary_sums,         2     2 mW     5.
 ======================== ===================================== ===== ======== ============
 
 The static drop inside the block, with every M9 strap held at the ideal supply
-and the power above, is (run r12, sign-off full_r12_record):
+and the power above, is (release 1.2, run r14, the same as in release 1.1):
 
 ====== =============== ================================= ====================
 rail   worst drop      worst node                        worst cell-rail node
@@ -243,39 +246,39 @@ The README gives the results of the latest run. Every crossing between the two
 clocks is synchronized inside, so the top needs no relation between them in
 ``func``.
 
-The worst internal hold slack of run r12 and of release 1.1 is +2.8 ps at FF in
-both modes (sign-off full_r12_record and the release 1.1 run), on paths inside
-the macro. Flat timing at a top level, with the top's own clock and parasitics,
-can read an internal hold path a few picoseconds worse than the macro alone;
-the macro leaves less than that margin at FF. The top should time the macro
-flat at FF at least once (the netlist and SPEF of the views), and an ECO round
-of flow/eco.tcl with a larger hold margin is the repair if it misses
-(runs/eco_demo.rst shows one such round on an earlier run).
+The worst internal hold slack of release 1.2 (run r14) is +5.3 ps at FF in
+both modes, against +2.8 ps in releases 1.0 and 1.1, because the flow repairs
+hold with a 20 ps margin where it used 15 ps. Flat timing at a top level, with
+the top's own clock and parasitics, can read an internal hold path a few
+picoseconds worse than the macro alone, so the top should time the macro flat
+at FF at least once (the netlist and SPEF of the views). An ECO round of
+flow/eco.tcl with a hold repair (flow/eco_list.tcl) is the repair if it
+misses.
 
 The clock tree inside the macro delays each clock from its pin to the
 registers. The top must bring clk_core and clk_cfg to the macro pins early by
 this insertion delay, so that the macro's registers are clocked with the top's
-own. For run r12 the table gives the mean arrival over all registers
-(``clock_arrival`` figures of sign-off full_r12_record) and the earliest and
-latest arrival at the port registers, those that launch or capture at a pin
+own. For release 1.2 the table gives the mean arrival over all registers
+(``clock_arrival`` figures of sign-off) and the earliest and latest arrival at
+the port registers, those that launch or capture at a pin
 (scripts/clock_report.tcl on the routed database with the SPEF of each
-corner).
+corner). Release 1.1's tree arrived 67 ps later at SS (364.4 ps) and spread
+over 216 ps after the tree, against 113 ps now.
 
 ====== ===================== ===================== ============= ===================== =====================
 corner clk_core mean         clk_core port         port offset   clk_cfg mean          clk_cfg port
                                                    (clk_core)
 ====== ===================== ===================== ============= ===================== =====================
-SS     364.4 ps              346.3 to 403.5 ps     39.1 ps       130.1 ps              128.8 to 131.3 ps
-TT     269.9 ps              259.6 to 298.5 ps     28.7 ps       95.5 ps               94.5 to 97.1 ps
-FF     217.7 ps              210.2 to 241.0 ps     23.3 ps       76.4 ps               75.1 to 78.2 ps
+SS     297.1 ps              271.9 to 316.4 ps     25.3 ps       131.2 ps              129.8 to 133.0 ps
+TT     227.2 ps              209.0 to 241.8 ps     18.2 ps       96.6 ps               95.0 to 98.9 ps
+FF     187.6 ps              172.7 to 200.5 ps     14.9 ps       77.2 ps               75.6 to 79.6 ps
 ====== ===================== ===================== ============= ===================== =====================
 
 The port offset is the largest distance of a port register from the mean,
 against a limit of 47 ps (5% of the period). The port budgets below count from
-the mean, and sign-off holds every port register within this window. Sign-off's
-``port_skew_ns`` figure of 44.4 ps comes from ``shift`` at SS, where 1,047
-clk_core registers count as port registers (352 in ``func``) and the limit is
-250 ps. Each timing model also gives the shortest and the longest insertion
+the mean, and sign-off holds every port register within this window. Sign-off
+reads 85.1 ps of clock skew at SS and 25.3 ps of port skew (``clock_skew_ns``
+and ``port_skew_ns``). Each timing model also gives the shortest and the longest insertion
 delay of each clock (``min_clock_tree_path`` and ``max_clock_tree_path``), and
 each SDC file states the mean arrival that its port delays include.
 
@@ -689,8 +692,8 @@ own.
 Checks not run, estimated or failed
 -----------------------------------
 
-The following checks of run r12 did not run, rest on an estimate or failed.
-The sign-off rows are those of sign-off full_r12_record.
+The following checks of release 1.2 (run r14) did not run, rest on an estimate
+or failed. The sign-off rows are those of its release run.
 
 ============================== ============================================================
 check                          status and reason
@@ -704,7 +707,7 @@ glitch power                   not included. The activity comes from a simulatio
 antenna                        not run. The kit has no antenna rules and no diode cell,
                                so the flow skips antenna repair.
 DRC                            the kit's deck ran on 77 of the die's 384 windows. The
-                               49,850 markers in 17 rules that stock blocks also break
+                               49,918 markers in 18 rules that stock blocks also break
                                are not judged, and the SRAMs are black boxes taken as
                                their LEF pins.
 LVS                            connectivity only. ASAP7 has no LVS deck, so the GDS's
@@ -716,6 +719,8 @@ equivalence                    with ``scan_en`` at 0. The scan path is checked b
                                shift simulation instead.
 clock-domain crossings         structure only. Pulse widths and data stability are left
                                to the testbench.
+clock spacing rule             not checked. Sign-off holds the 157 nets on the
+                               ``clock_double_spacing`` rule to the LEF's spacing only.
 hand-off views                 pass. scripts/check_views.py compares 836 arcs at each
-                               corner on release 1.1's views.
+                               corner on release 1.2's views.
 ============================== ============================================================
