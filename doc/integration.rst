@@ -392,13 +392,14 @@ model's at SS, 116.8 ps at TT and 85.5 ps at FF, each on ``spectrum_tvalid``
 lunella_rsp.v and the SPEF of the corner, or with that margin.
 
 The output ``fault`` is driven by a BUFx4 at the core edge beside its pin,
-added by the ECO of release 1.1, so its port net is short and the 18 fF wire
-from the lockstep control lies inside the model's arc. On the views of release
-1.1 flat timing gives the clock-to-output of ``fault`` 0.35 ps later than the
-model at SS and TT and 0.37 ps at FF (scripts/check_views.py). On release
-1.0's views, where the port buffer sat 97 um from the pin and the model lumped
-that wire onto it, the difference was 6.6 ps at SS, 7.3 ps at TT and 8.2 ps at
-FF. Every output agrees with flat timing within 2.6 ps.
+placed by the tree stage since release 1.2 (by an ECO in release 1.1), so its
+port net is short and the 18 fF wire from the lockstep control lies inside the
+model's arc. On the views of release 1.2 flat timing gives the clock-to-output
+of ``fault`` 0.47 to 0.48 ps later than the model at SS, 0.47 to 0.49 ps at TT
+and 0.48 to 0.50 ps at FF (scripts/check_views.py). On release 1.0's views,
+where the port buffer sat 97 um from the pin and the model lumped that wire
+onto it, the difference was 6.6 ps at SS, 7.3 ps at TT and 8.2 ps at FF.
+Every output agrees with flat timing within the 5 ps tolerance of the check.
 
 The model also keeps a hold arc from ``scan_in[0]`` to clk_cfg, where chain 0
 begins on clk_cfg flops, although ``func`` gives clk_core to clk_cfg no hold
@@ -495,6 +496,13 @@ Results on the views of run r12:
        Setup and hold agree within 0.01 ps and every clock-to-output within
        2.6 ps. ``fault`` reads 0.34 to 0.37 ps later flat than in the model.
        The LEF and the SDC files pass as on r12.
+   * - scripts/check_views.py on the views of release 1.2 (run r14, views of
+       build/flow/results/asap7/lunella_rsp/base/6_final.odb)
+     - pass with 0 differences. 836 arcs were compared at each corner, with
+       setup and hold within 1 ps and every clock-to-output within 5 ps.
+       ``fault`` reads 0.47 to 0.50 ps later flat than in the model. The LEF
+       has 205 signal pins on the south edge on M5 and 100 on the west edge
+       on M4.
 
 The script was shown to fail, with exit 1, on damaged copies of run r10's
 views: a setup arc 30 ps larger, a pin moved from the west edge to the south

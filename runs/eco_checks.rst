@@ -17,12 +17,12 @@ SHA-256 bc73d051, 6_final.spef ba11497f), at 4 threads.
 ================== ====================================== ============================================
 case               inputs                                 expected line
 ================== ====================================== ============================================
-input_port         tests/cases/eco_list_input_port.tcl    ``eco: no output port scan_en``
+input_port         tests/eco_cases/eco_list_input_port.tcl    ``eco: no output port scan_en``
                    (``buffer_port`` on ``scan_en``)
-missing_from_spef  tests/cases/eco_list_missing_spef.tcl, ``eco: no file FOLDER/6_final.spef``
+missing_from_spef  tests/eco_cases/eco_list_missing_spef.tcl, ``eco: no file FOLDER/6_final.spef``
                    ECO_FROM holding the database and SDC
                    but no SPEF
-missing_eco_spef   tests/cases/eco_list_missing_spef.tcl, ``eco: no file FOLDER/6_final_slow.spef``
+missing_eco_spef   tests/eco_cases/eco_list_missing_spef.tcl, ``eco: no file FOLDER/6_final_slow.spef``
                    ECO_SPEF naming two absent files
 ================== ====================================== ============================================
 
@@ -97,3 +97,7 @@ retries), were not run. They need a full detailed route of the die, about
 number outside the list, a mode without constraints, ECO_SPEF without a file
 for one of the round's corners, a ``buffer_pins`` pin that does not exist, and
 the SPEF of an earlier round in rounds after the first.
+
+The case lists were moved from tests/cases/ to tests/eco_cases/ after these
+runs, unchanged, because tests/cases/ holds only the files that
+model/make_cases.py writes.

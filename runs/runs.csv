@@ -30,3 +30,5 @@ r14sta,cc10346,sign-off slack and clocks on r14's routed database (--only slack 
 r15,e0cd661,tree stage (stopped in its hold repair),-189,,-254.6,,,,a driver per group of at most 3 branches within 40 um; branch means 306 to 690 ps before sizing and 316 to 422 ps after; 11338 hold endpoints; stopped because the gate of a wide group drove its drivers over a long net
 r15b,4409f99,tree stage and global route (release 1.2 candidate),13.15,,20.0,0,,,r14's tree (one driver a gate) with the mean target and 16 ps setup margin in both repairs; setup +16.2 ps after the tree stage and +13.15 ps at global route (flow's timing); 9473 HB cells after the tree stage
 a6,4409f99 with a setup-only repair,tree stage and global route (scratch count of hold endpoints),,,,,,,register inputs below 20 ps hold slack with placement parasitics: 1510 D and 8252 SI; with global-route parasitics: 1514 D and 7936 SI; below 15 ps: 971 and 1780 (placement)
+r14,cc10346,detailed route and final (release 1.2),2.28,0,5.29,0,0,11769,7 iterations (18688 1862 1096 18 2 2 0) in 44 min 44 s at 12 threads (peak 15.0 GB); make final 56 min 44 s; 78156 cells of which 9701 HB; clock_report on the routed database: 269.9 to 355.0 ps (85.1 ps) mean 297.1 ps at SS and port registers within 25.3 ps; cells 24.767 mW and clock network 6.125 mW at TT (scripts/power_groups.tcl)
+r15bfinal,4409f99,detailed route and final (not released),25.04,0,-1.5,0,,,7 iterations (19172 1899 1118 14 3 3 0) in 45 min 32 s; sign-off timing (stopped after its timing checks): hold +1.7 ps SS and +2.2 ps FF in func and -1.5 ps FF in shift on rst_core_n into u_core_reset.first_stage

@@ -7,8 +7,8 @@ database=$(realpath -m "${1:-build/flow/results/asap7/lunella_rsp/base}")
 work=$(realpath -m "${ECO_CHECK_WORK:-build/eco_checks}")
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 threads=${ECO_CHECK_THREADS:-4}
-input_port_list=${ECO_CHECK_INPUT_PORT_LIST:-tests/cases/eco_list_input_port.tcl}
-missing_spef_list=tests/cases/eco_list_missing_spef.tcl
+input_port_list=${ECO_CHECK_INPUT_PORT_LIST:-tests/eco_cases/eco_list_input_port.tcl}
+missing_spef_list=tests/eco_cases/eco_list_missing_spef.tcl
 logs=$work/logs/asap7/lunella_rsp/eco
 
 # A round that gets past its input checks goes on to a detailed route of the whole die
