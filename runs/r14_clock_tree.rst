@@ -176,6 +176,21 @@ positive but fell from release 1.1's +15.6 ps, against the target of no
 margin given away. The final netlist has 78,156 cells with 9,701 hold cells,
 against 74,551 in release 1.1.
 
+Release run
+-----------
+
+``signoff run signoff/lunella_rsp.toml --record --only layout,timing,decks``
+(folder record, 16 min 21 s) wrote r14's figures into runs/signoff.csv, and
+``signoff run signoff/lunella_rsp.toml --release`` (folder release, 24 min
+08 s, peak 9.5 GB) then ended::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lunella_rsp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+scripts/check_views.py on the rebuilt views (the command of ``make
+check-views``) passed on 836 arcs at each corner, and the project's own checks
+passed but for the placed-cell estimate (check_cells OPEN, as in release 1.1).
+
 r15 and r15b
 ------------
 
