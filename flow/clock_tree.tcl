@@ -154,6 +154,12 @@ proc sram_leaf {prefix net iterm} {
   return [$leaf findITerm A]
 }
 
+# Groups of at most four branches within 60 um take one driver, for the gates as for the
+# ungated registers.
+set gate_count 4
+set gate_reach [expr {60 * $micron}]
+set gate_copies 0
+
 array set clock_cells {}
 set taps_of [dict create]
 foreach clock {clk_core clk_cfg} {
@@ -180,12 +186,40 @@ foreach clock {clk_core clk_cfg} {
       set leaf_net [odb::dbNet_create $block ${prefix}_leaves_net]
       set branch_net [odb::dbNet_create $block ${prefix}_branches_net]
       set branches [build_branches $prefix $branch_net [build_leaves $prefix $leaf_net $sinks]]
-      lassign [centroid [points_of $branches]] x y
-      $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-      clock_buffer ${prefix}_driver_[incr ::clock_driver_number] BUFx12f_ASAP7_75t_L $gated_net $x $y $branches
+      # gate copies
+      # A driver balances at most four branches within 60 um (plan: Gate copies). A gate
+      # whose branches spread further gets a copy for each further group, with the same
+      # enable and test enable, beside that group's driver and fed from the level above.
+      set copy 0
+      foreach group [groups [points_of $branches] $gate_count $gate_reach] {
+        lassign [centroid $group] x y
+        if {$copy == 0} {
+          set gate $inst
+          set net $gated_net
+          lappend taps $load
+        } else {
+          set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$copy"]
+          foreach term {ENA SE} {
+            set enable [[$inst findITerm $term] getNet]
+            if {$enable eq "NULL"} { error "clock_tree: [$inst getName] has no $term net" }
+            [$gate findITerm $term] connect $enable
+          }
+          [$gate findITerm CLK] connect $root_net
+          set net [odb::dbNet_create $block "[$inst getName]_copy${copy}_gclk"]
+          $net setSigType CLOCK
+          [$gate findITerm GCLK] connect $net
+          lappend taps [$gate findITerm CLK]
+          incr ::gate_copies
+        }
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        clock_buffer ${prefix}_driver_[incr ::clock_driver_number] BUFx12f_ASAP7_75t_L $net $x $y \
+          [lmap point $group {lindex $point 0}]
+        incr copy
+      }
+      if {$copy > 1} { puts "clock_tree: [$inst getName] with [expr {$copy - 1}] copies over [llength $branches] branches" }
       odb::dbNet_destroy $leaf_net
       odb::dbNet_destroy $branch_net
-      lappend taps $load
     } elseif {[[$inst getMaster] isBlock]} {
       lappend srams $load
     } else {
@@ -202,7 +236,7 @@ foreach clock {clk_core clk_cfg} {
   set branch_net [odb::dbNet_create $block ${prefix}_branches_net]
   set branches [expr {[llength $leaves] ? [build_branches $prefix $branch_net $leaves] : {}}]
   set tap_net [odb::dbNet_create $block ${prefix}_taps_net]
-  if {![llength $branches]} { set branch_groups {} } else { set branch_groups [groups [points_of $branches] 4 [expr {60 * $micron}]] }
+  if {![llength $branches]} { set branch_groups {} } else { set branch_groups [groups [points_of $branches] $gate_count $gate_reach] }
   foreach group $branch_groups {
     lassign [centroid $group] x y
     set gate [clock_buffer ${prefix}_gate_[incr ::clock_gate_number] BUFx4_ASAP7_75t_L $tap_net \
@@ -244,6 +278,7 @@ foreach clock {clk_core clk_cfg} {
   puts "clock_tree: $clock [llength $taps] taps, [llength $ungated] ungated registers, [llength $srams] SRAM clock pins"
 }
 foreach cell [lsort [array names clock_cells]] { puts "clock_tree: $clock_cells($cell) $cell" }
+puts "clock_tree: $gate_copies gate copies"
 
 # double spacing above the branches
 # The distribution and driver nets run up to 100 um beside signal wires, so they keep twice
@@ -303,24 +338,83 @@ proc branch_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
+# Useful skew
+# After the first pass every branch sits at the median. A branch whose registers launch
+# setup paths below the setup margin while the paths that they capture have more slack is
+# then aimed earlier, by at most half the difference, the shortfall or 20 ps, and a branch
+# that captures such paths is aimed later in the same way (plan: Useful skew). The slacks
+# are those of the placed netlist before the repair, at SS with placement parasitics.
+proc pin_slack {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} { return "" }
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} { return "" }
+  return $slack
+}
+
+proc branch_slacks {pins} {
+  set launch 1e9
+  set capture 1e9
+  foreach pin $pins {
+    set inst [get_full_name [$pin instance]]
+    foreach term {QN Q} {
+      set slack [pin_slack $inst/$term]
+      if {$slack ne ""} { set launch [expr {min($launch, $slack)}] }
+    }
+    set slack [pin_slack $inst/D]
+    if {$slack ne ""} { set capture [expr {min($capture, $slack)}] }
+  }
+  list $launch $capture
+}
+
+set skew_goal $::env(TREE_SETUP_MARGIN)
+set skew_most 20.0
+proc skew_offset {launch capture} {
+  set goal $::skew_goal
+  set offset 0.0
+  if {$launch < $goal && $capture > $launch} {
+    set offset [expr {-min($goal - $launch, ($capture - $launch) / 2.0, $::skew_most)}]
+  } elseif {$capture < $goal && $launch > $capture} {
+    set offset [expr {min($goal - $capture, ($launch - $capture) / 2.0, $::skew_most)}]
+  }
+  if {abs($offset) < 2.0} { return 0.0 }
+  return $offset
+}
+
 set driver_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach clock {clk_core clk_cfg} {
   set taps [dict get $taps_of $clock]
   set pins_of [dict create]
-  foreach tap $taps { dict set pins_of $tap [branch_sinks $tap] }
+  set offset_of [dict create]
+  foreach tap $taps {
+    dict set pins_of $tap [branch_sinks $tap]
+    dict set offset_of $tap 0.0
+  }
   for {set pass 1} {$pass <= 2} {incr pass} {
     set arrivals [lsort -real [lmap tap $taps { branch_arrival [dict get $pins_of $tap] }]]
     set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     puts [format "clock_tree: %s pass %d, branch means %.1f to %.1f ps, target %.1f ps" $clock $pass \
       [lindex $arrivals 0] [lindex $arrivals end] $target]
+    if {$pass == 2 && $clock eq "clk_core"} {
+      foreach tap $taps {
+        lassign [branch_slacks [dict get $pins_of $tap]] launch capture
+        set offset [skew_offset $launch $capture]
+        dict set offset_of $tap $offset
+        if {$offset != 0.0} {
+          puts [format "clock_tree: useful skew %s launch %.1f capture %.1f ps, target %+.1f ps" \
+            [[$tap getInst] getName] $launch $capture $offset]
+        }
+      }
+    }
     foreach tap $taps {
       set driver [driver_of $tap]
+      set aim [expr {$target + [dict get $offset_of $tap]}]
       set best ""
       set best_error inf
       foreach size $driver_sizes {
         $driver swapMaster [master $size]
-        set error [expr {abs([branch_arrival [dict get $pins_of $tap]] - $target)}]
+        set error [expr {abs([branch_arrival [dict get $pins_of $tap]] - $aim)}]
         if {$error < $best_error} {
           set best $size
           set best_error $error
@@ -333,8 +427,8 @@ foreach clock {clk_core clk_cfg} {
   puts [format "clock_tree: %s branch means %.1f to %.1f ps after sizing" $clock [lindex $arrivals 0] [lindex $arrivals end]]
   foreach tap $taps {
     set driver [driver_of $tap]
-    puts [format "clock_tree: branch %s %s %d sinks %.1f ps" [[$tap getInst] getName] [[$driver getMaster] getName] \
-      [llength [dict get $pins_of $tap]] [branch_arrival [dict get $pins_of $tap]]]
+    puts [format "clock_tree: branch %s %s %d sinks %.1f ps (offset %+.1f)" [[$tap getInst] getName] [[$driver getMaster] getName] \
+      [llength [dict get $pins_of $tap]] [branch_arrival [dict get $pins_of $tap]] [dict get $offset_of $tap]]
   }
 }
 detailed_placement
@@ -347,7 +441,20 @@ report_worst_slack -min
 # 11,602 cells here, so the delay cells are freed for the repair.
 unset_dont_use [get_lib_cells */HB*]
 
-repair_timing_helper
+# port delays against the built tree
+# The SDC's port delays refer to the register that arrives nearest the mean when it is read
+# (at_mean_arrival). Read again here, with the sized tree and placement parasitics, that
+# register is chosen as sign-off chooses it with extracted ones, and 4_cts.sdc keeps it.
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# repair
+# Setup first with the setup margin, then hold by path class (flow/hold_repair.tcl), which
+# keeps the setup margin where it can.
+source [file join [file dirname [info script]] hold_repair.tcl]
+set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
+repair_timing_helper -setup
+repair_hold_by_class $::env(TREE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

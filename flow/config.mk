@@ -55,11 +55,25 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # margin is 20 ps.
 export HOLD_SLACK_MARGIN = 20
 export FLOW_SDC = $(SDC_FILE)
+# Hold margins by path class (doc/plan.rst, Hold margin by path class): the +5 ps sign-off
+# target plus the class's worst drop from the global-route estimate to extraction on
+# release 1.2 (r14). HOLD_SLACK_MARGIN above stays for the placement stage's setup repair,
+# as it built release 1.2's placement.
+export HOLD_MARGIN_SI_LEAF = 9
+export HOLD_MARGIN_SI_BRANCH = 10
+export HOLD_MARGIN_SI_GATES = 21
+export HOLD_MARGIN_D = 12
+export HOLD_MARGIN_SRAM = 17
+export HOLD_MARGIN_PORT = 27
+# setup margin of the tree stage's and the global-route stage's repairs and the goal of
+# the useful skew
+export TREE_SETUP_MARGIN = 16
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_hold.tcl
 # The technology LEF has no antenna rules and the library no diode, and the repair loop still
 # walked every net for over 20 minutes without an answer.
 export SKIP_ANTENNA_REPAIR = 1

@@ -27,9 +27,10 @@ floorplan_sections = design macros corners floorplan
 place_files = $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
   flow/connect_supplies.tcl
 place_sections = design corners placement
-cts_files = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) constraints/shift.sdc flow/clock_tree.tcl flow/shift_hold.tcl
+cts_files = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) constraints/shift.sdc flow/clock_tree.tcl flow/shift_hold.tcl \
+  flow/hold_repair.tcl
 cts_sections = design corners clock.tree
-grt_files = $(FLOW_RESULTS)/4_cts.odb flow/pre_route.tcl flow/scan_enable_tree.tcl
+grt_files = $(FLOW_RESULTS)/4_cts.odb flow/pre_route.tcl flow/scan_enable_tree.tcl flow/route_hold.tcl flow/hold_repair.tcl
 grt_sections = design corners clock.tree routing
 route_files = $(FLOW_RESULTS)/5_1_grt.odb
 route_sections = design corners routing

@@ -1,3 +1,9 @@
+# repair margins at global route
+# The stage's own repair keeps the setup margin of the tree stage and repairs hold at the
+# smallest class margin. flow/route_hold.tcl then repairs the classes with larger margins.
+set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_MARGIN_SI_LEAF)
+
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # hold delay cells

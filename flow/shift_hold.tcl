@@ -13,6 +13,10 @@ unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# The port delays refer to the register nearest the mean arrival when the SDC is read, so
+# it is read again with the parasitics in place, as in the tree stage.
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
 
 report_worst_slack -min
 
@@ -20,7 +24,9 @@ report_worst_slack -min
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*]
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# hold by path class (flow/hold_repair.tcl); setup in shift has 5 ns and no margin is kept
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_hold_by_class 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
