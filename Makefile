@@ -11,7 +11,7 @@ include flow/views.mk
 include tb/tb.mk
 
 .PHONY: ci cases model-test model function early check-floorplan check-cells-place \
-  own-checks signoff check-views picture
+  own-checks signoff check-views picture hold-classes
 
 # reference model and its vectors
 cases:
@@ -59,6 +59,11 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out build/signoff/release
 	$(MAKE) check-views
 	$(MAKE) own-checks
+
+# hold endpoints by class: the flow's estimates against the recorded sign-off run's
+# extraction (doc/plan.rst, Hold margin by path class)
+hold-classes: final
+	scripts/hold_classes.sh $(FLOW_RESULTS) build/signoff/record/parasitics build/hold_classes release 1
 
 # layout picture of the README, from the released database
 LAYOUT_WORK := build/layout_picture

@@ -8,7 +8,13 @@ a case showed it. Rows 25 to 27 were found later by reading the architecture
 again in the same way, and row 28 by the view check on the routed macro.
 Rows 29 to 41 come from the same kind of review of the release 1.2 clock
 structure (plan.rst, Clock gating and the clock tree), given only the
-requirements and that section and worked with the kit's Liberty figures. The
+requirements and that section and worked with the kit's Liberty figures. Rows
+42 to 47 come from a review of the release 1.3 sections (plan.rst, Clock and
+hold targets of release 1.3), given the requirements, those sections and the
+databases of attempt r16 after the tree stage and global routing, and worked
+as cases at FF in both modes, at SS on a copied gate's enable, on the branches
+that useful skew moved, on the port registers and on power. Its sign-off
+figures were projections from r14's drop for each endpoint. The
 fix column gives the rule as the specification (plan.rst) and the interface
 specification (interface.rst) now state it, and the last column names the run
 that covers the case. Results are kept in verification.rst and runs/.
@@ -387,6 +393,71 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
      - low
      - Open. Balancing again on global-route parasitics is not done.
      - sign-off hold and skew
+   * - 42
+     - The tree stage keyed the port endpoints by their timing names and looked
+       the pins up by their database names, whose brackets are escaped, so
+       only scalar names reached the port class. In func 21 of 197 endpoints
+       whose worst hold path starts at a port were in it, and
+       ``u_sample_input.skid_data[0][67]/D`` from ``sample_tdata[3]`` got the
+       12 ps margin (+14.5 ps at global route, -7.2 ps projected).
+     - high
+     - Open. The case is confirmed on r16's extraction: that endpoint reads
+       +0.03 ps at FF, the worst hold of release 1.3 and below the +5 ps
+       target. The ECO round of flow/eco_list.tcl (hold to 7 ps on the routed
+       database's extraction) would repair it and was not run in the time of
+       this release. flow/hold_repair.tcl is left as it built release 1.3.
+       The fix, one name form on both sides and the class taken from the
+       start of the worst hold path, was not run.
+     - r16 extraction (runs/r16_release_1_3.rst), sign-off hold
+   * - 43
+     - The class drops were taken over the endpoints that the 20 ps repair had
+       left at 20 to 25 ps. An endpoint's drop belongs to its wire, and with
+       margins of 9 to 12 ps endpoints with more wire end near the margin:
+       ``u_spectrum_compare/delay_position[0][1]/D`` sits at +12.6 ps with its
+       own r14 drop of 15.9 ps (-3.3 ps projected), and 15 endpoints of that
+       delay line are projected below +5 ps.
+     - high
+     - Open. On r16's extraction no register D endpoint fell below +5 ps (the
+       delay line's projection did not come true: the SRAM inputs
+       ``wd_in[45]`` and ``wd_in[48]`` were the nearest at +5.0 and +5.5 ps at
+       FF), but the rule stays unsound. For the next release the classes'
+       worst drop over endpoints below 40 ps (scripts/hold_classes.py prints
+       it) or a margin for each endpoint from its own drop.
+     - r16 extraction (runs/r16_release_1_3.rst)
+   * - 44
+     - The 1,500 hold-cell target was carried over from release 1.2. b1 held
+       2,678 at global route, 910 of them from the SRAM pass (50 ps of hold
+       required at every SRAM input) and about 550 from the scan-in pass
+       between gates, much of it the clk_cfg registers with 100 ps of hold
+       uncertainty.
+     - medium
+     - Target kept and listed as missed, with the cells by pass (README).
+     - r16 (runs/r16_release_1_3.rst)
+   * - 45
+     - By Liberty figures the cell power comes to about 24.7 mW against 24.5 mW:
+       the hold cells save about 0.29 mW and the 25 copies with their drivers
+       add 0.19 to 0.25 mW.
+     - medium
+     - Measured on the released database (scripts/power_groups.tcl).
+     - r16 power groups (README)
+   * - 46
+     - Useful skew misses its aims: ``_3997_`` was aimed 4.2 ps later and ended
+       14.6 ps earlier on BUFx24, and ``ctree_clk_core_gate_8`` missed a
+       -20 ps aim by 23 ps. The slacks were read before the repair, which then
+       closed the paths that the move was meant to help. Read after a setup
+       repair (attempt r16b), no branch qualified.
+     - low
+     - Open. The tree stage's log gives each branch's offset and the arrival
+       that it reached. A size that moves a branch the wrong way is not
+       rejected.
+     - r16 and r16b tree stages (runs/r16_release_1_3.rst)
+   * - 47
+     - The plan said that global routing repairs hold by class in both modes.
+       Global routing repairs func only, and shift is last repaired in the
+       shift session on placement parasitics.
+     - low
+     - Wording corrected in plan.rst.
+     - plan.rst
 
 The same reading found these sound: the macro area of 8,193 um2, the core of
 about 207 x 138 um estimated before synthesis with a 100.3 um macro row and

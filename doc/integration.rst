@@ -15,8 +15,9 @@ VIEWS_FROM names another folder holding 6_final.odb and 6_final.gds, and
 VIEWS_DIR another output folder, as in ``make views
 VIEWS_FROM=build/r10/results/asap7/lunella_rsp/base VIEWS_DIR=build/views_work``.
 Each OpenROAD session leaves its script and log in the work/ folder of
-VIEWS_DIR. The LEF, Liberty and SDC files of release 1.2 (runs/r14_clock_tree.rst)
-are also committed under views/. Those of release 1.1 are in the repository at
+VIEWS_DIR. The LEF, Liberty and SDC files of release 1.3 (runs/r16_release_1_3.rst)
+are also committed under views/. Those of release 1.2 are in the repository at
+commit 0625ba9. Those of release 1.1 are in the repository at
 commit d4d9dc5 and those of release 1.0 (run r12) at commit c6c9089.
 
 .. list-table::
@@ -177,22 +178,25 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The power below is sign-off's figure on the workload run (test=workload, mode
-``func``, TT, 0.70 V, 51.9 us of activity) of release 1.2 (run r14), and the
+``func``, TT, 0.70 V, 51.9 us of activity) of release 1.3 (run r16), and the
 groups of the cells are scripts/power_groups.tcl on the same database, SPEF
 and activity. The block has one supply, so VDD carries the whole 60.1 mW,
-85.9 mA on average, and VSS returns the same current.
+85.8 mA on average, and VSS returns the same current.
 
 =================================== ======== ============
-part                                power    release 1.1
+part                                power    release 1.2
 =================================== ======== ============
-clock network                       6.13 mW  7.70 mW
-sequential cells                    8.21 mW  8.23 mW
-combinational cells                 10.43 mW 10.34 mW
-of them hold cells                  0.39 mW  0.27 mW
-leakage of the cells                0.16 mW  0.17 mW
+clock network                       6.25 mW  6.13 mW
+sequential cells                    8.24 mW  8.21 mW
+combinational cells                 10.20 mW 10.43 mW
+of them hold cells                  0.19 mW  0.39 mW
+leakage of the cells                0.16 mW  0.16 mW
 SRAM macros                         35.37 mW 35.37 mW
-total                               60.13 mW 61.63 mW
+total                               60.05 mW 60.13 mW
 =================================== ======== ============
+
+The 25 clock-gate copies of release 1.3 and their drivers add 0.12 mW to the
+clock network, and the hold cells, 2,678 against 9,701, give 0.21 mW back.
 
 Sign-off takes each macro's Liberty power at the workload and adds
 ``power.macro_mw`` of signoff/lunella_rsp.toml on top. The SRAM Liberty views
@@ -211,7 +215,8 @@ fakeregfile_64x64        Doppler sums (u_primary_sums,         2     2 mW     5.
 ======================== ===================================== ===== ======== ============
 
 The static drop inside the block, with every M9 strap held at the ideal supply
-and the power above, is (release 1.2, run r14, the same as in release 1.1):
+and the power above, is (release 1.3, run r16, the same as in releases 1.1
+and 1.2):
 
 ====== =============== ================================= ====================
 rail   worst drop      worst node                        worst cell-rail node
@@ -246,38 +251,42 @@ The README gives the results of the latest run. Every crossing between the two
 clocks is synchronized inside, so the top needs no relation between them in
 ``func``.
 
-The worst internal hold slack of release 1.2 (run r14) is +5.3 ps at FF in
-both modes, against +2.8 ps in releases 1.0 and 1.1, because the flow repairs
-hold with a 20 ps margin where it used 15 ps. Flat timing at a top level, with
-the top's own clock and parasitics, can read an internal hold path a few
-picoseconds worse than the macro alone, so the top should time the macro flat
-at FF at least once (the netlist and SPEF of the views). An ECO round of
-flow/eco.tcl with a hold repair (flow/eco_list.tcl) is the repair if it
-misses.
+The worst internal hold slack of release 1.3 (run r16) is +0.03 ps at FF
+and +3.7 ps at SS in both modes, on two port paths
+(``sample_tdata[3]`` into ``u_sample_input.skid_data[0][67]`` and
+``scan_in[2]`` into ``u_spectrum_output/g_entry[9].entry_data[13]``). Every
+other endpoint keeps +5 ps at every corner. The flow repairs hold by path
+class, with margins of 9 ps on scan links within one leaf up to 27 ps on
+paths from input ports (plan.rst, Hold margin by path class). Flat timing at a
+top level, with the top's own clock and parasitics, can read an internal hold
+path a few picoseconds worse than the macro alone, so the top must time the
+macro flat at FF (the netlist and SPEF of the views). The ECO round of
+flow/eco.tcl with flow/eco_list.tcl, which repairs hold to 7 ps on the routed
+database's extraction, is the repair, and was not run for release 1.3.
 
 The clock tree inside the macro delays each clock from its pin to the
 registers. The top must bring clk_core and clk_cfg to the macro pins early by
 this insertion delay, so that the macro's registers are clocked with the top's
-own. For release 1.2 the table gives the mean arrival over all registers
+own. For release 1.3 the table gives the mean arrival over all registers
 (``clock_arrival`` figures of sign-off) and the earliest and latest arrival at
 the port registers, those that launch or capture at a pin
 (scripts/clock_report.tcl on the routed database with the SPEF of each
-corner). Release 1.1's tree arrived 67 ps later at SS (364.4 ps) and spread
-over 216 ps after the tree, against 113 ps now.
+corner). Release 1.2's tree arrived 1.6 ps later at SS (297.1 ps) and spread
+over 113 ps after the tree, against 81 ps now.
 
 ====== ===================== ===================== ============= ===================== =====================
 corner clk_core mean         clk_core port         port offset   clk_cfg mean          clk_cfg port
                                                    (clk_core)
 ====== ===================== ===================== ============= ===================== =====================
-SS     297.1 ps              271.9 to 316.4 ps     25.3 ps       131.2 ps              129.8 to 133.0 ps
-TT     227.2 ps              209.0 to 241.8 ps     18.2 ps       96.6 ps               95.0 to 98.9 ps
-FF     187.6 ps              172.7 to 200.5 ps     14.9 ps       77.2 ps               75.6 to 79.6 ps
+SS     295.5 ps              268.4 to 297.3 ps     27.1 ps       131.5 ps              130.1 to 133.0 ps
+TT     225.9 ps              205.8 to 229.3 ps     20.1 ps       96.8 ps               95.7 to 98.8 ps
+FF     186.5 ps              170.5 to 190.9 ps     16.1 ps       77.4 ps               76.1 to 79.5 ps
 ====== ===================== ===================== ============= ===================== =====================
 
 The port offset is the largest distance of a port register from the mean,
 against a limit of 47 ps (5% of the period). The port budgets below count from
 the mean, and sign-off holds every port register within this window. Sign-off
-reads 85.1 ps of clock skew at SS and 25.3 ps of port skew (``clock_skew_ns``
+reads 50.9 ps of clock skew at SS and 27.1 ps of port skew (``clock_skew_ns``
 and ``port_skew_ns``). Each timing model also gives the shortest and the longest insertion
 delay of each clock (``min_clock_tree_path`` and ``max_clock_tree_path``), and
 each SDC file states the mean arrival that its port delays include.
@@ -394,9 +403,9 @@ lunella_rsp.v and the SPEF of the corner, or with that margin.
 The output ``fault`` is driven by a BUFx4 at the core edge beside its pin,
 placed by the tree stage since release 1.2 (by an ECO in release 1.1), so its
 port net is short and the 18 fF wire from the lockstep control lies inside the
-model's arc. On the views of release 1.2 flat timing gives the clock-to-output
-of ``fault`` 0.47 to 0.48 ps later than the model at SS, 0.47 to 0.49 ps at TT
-and 0.48 to 0.50 ps at FF (scripts/check_views.py). On release 1.0's views,
+model's arc. On the views of release 1.3 flat timing gives the clock-to-output
+of ``fault`` 0.40 to 0.42 ps later than the model at SS, TT and FF
+(scripts/check_views.py; 0.47 to 0.50 ps on release 1.2's views). On release 1.0's views,
 where the port buffer sat 97 um from the pin and the model lumped that wire
 onto it, the difference was 6.6 ps at SS, 7.3 ps at TT and 8.2 ps at FF.
 Every output agrees with flat timing within the 5 ps tolerance of the check.
@@ -503,6 +512,11 @@ Results on the views of run r12:
        ``fault`` reads 0.47 to 0.50 ps later flat than in the model. The LEF
        has 205 signal pins on the south edge on M5 and 100 on the west edge
        on M4.
+   * - scripts/check_views.py on the views of release 1.3 (run r16, views of
+       6_final.odb of commit 0b085c1)
+     - pass with 0 differences. 836 arcs were compared at each corner, with
+       setup and hold within 1 ps and every clock-to-output within 5 ps.
+       ``fault`` reads 0.40 to 0.42 ps later flat than in the model.
 
 The script was shown to fail, with exit 1, on damaged copies of run r10's
 views: a setup arc 30 ps larger, a pin moved from the west edge to the south
@@ -700,7 +714,7 @@ own.
 Checks not run, estimated or failed
 -----------------------------------
 
-The following checks of release 1.2 (run r14) did not run, rest on an estimate
+The following checks of release 1.3 (run r16) did not run, rest on an estimate
 or failed. The sign-off rows are those of its release run.
 
 ============================== ============================================================
@@ -715,7 +729,7 @@ glitch power                   not included. The activity comes from a simulatio
 antenna                        not run. The kit has no antenna rules and no diode cell,
                                so the flow skips antenna repair.
 DRC                            the kit's deck ran on 77 of the die's 384 windows. The
-                               49,918 markers in 18 rules that stock blocks also break
+                               49,878 markers in the rules that stock blocks also break
                                are not judged, and the SRAMs are black boxes taken as
                                their LEF pins.
 LVS                            connectivity only. ASAP7 has no LVS deck, so the GDS's
@@ -727,8 +741,12 @@ equivalence                    with ``scan_en`` at 0. The scan path is checked b
                                shift simulation instead.
 clock-domain crossings         structure only. Pulse widths and data stability are left
                                to the testbench.
-clock spacing rule             not checked. Sign-off holds the 157 nets on the
+hold target of +5 ps           missed. Sign-off reads +0.03 ps at FF and +3.7 ps at SS on
+                               two port paths (hold limit 0, passed). The ECO round that
+                               would repair them was not run.
+clean-clone rebuild            not run for release 1.3 (README).
+clock spacing rule             not checked. Sign-off holds the 182 nets on the
                                ``clock_double_spacing`` rule to the LEF's spacing only.
 hand-off views                 pass. scripts/check_views.py compares 836 arcs at each
-                               corner on release 1.2's views.
+                               corner on release 1.3's views.
 ============================== ============================================================

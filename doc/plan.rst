@@ -419,7 +419,8 @@ The RTL gates its register groups with ``clock_gate`` wrappers around the
 kit's ICG, whose test enable is ``scan_en``. Synthesis infers further gates
 only for flops on an ungated clock, so every gated branch is one gate deep
 (runs/r04b_cts_nested_gates.rst). clk_core has 119 gates over 11,922
-registers, 528 ungated registers and 10 SRAM clock pins. clk_cfg has one
+registers, 528 ungated registers and 10 SRAM clock pins. The tree adds 25
+copies of 14 gates. clk_cfg has one
 gate over 44 registers and 38 ungated registers.
 
 flow/clock_tree.tcl builds the tree from the placed sinks, so that every
@@ -432,9 +433,11 @@ root      BUFx24                           core edge, at pin  trunk (clk_core) o
                                                               gates (clk_cfg)
 trunk     BUFx16f                          centre of gates    4 level-1 buffers
 level 1   BUFx16f                          centre of quarter  4 level-2 buffers
-level 2   BUFx12f                          centre of quarter  about 8 gates
-gate      ICG, or BUFx4 for ungated sinks  centre of branches its driver only
-driver    BUFx6f to BUFx24, sized          beside the gate    its branch buffers
+level 2   BUFx12f                          centre of quarter  about 10 gates
+gate      ICG or copy, or BUFx4 for        centre of its      its driver only
+          ungated sinks                    branches
+driver    BUFx6f to BUFx24, sized          beside the gate    at most 4 branch
+                                                              buffers within 60 um
 branch    BUFx12                           centre of leaves   at most 8 leaves
                                                               within 40 um
 leaf      BUFx12                           centre of sinks    at most 20 sinks
@@ -443,10 +446,11 @@ leaf      BUFx12                           centre of sinks    at most 20 sinks
 
 The trunk and the two levels of four split the gates by halving their
 placement at the median of the longer side, so each level-2 buffer takes about
-eight gates that lie close together. Each gate is moved to the centre of its
+ten gates that lie close together. Each gate is moved to the centre of its
 branch buffers and drives one buffer beside it, so every gate sees one input
 (1.1 to 2.3 fF, by the driver's size) and a short wire whatever the size of its
-group. Ungated
+group. A gate whose branches do not fit four within 60 um gets a copy for each
+further group (Gate copies, below). Ungated
 registers and SRAM clock pins are grouped in the same way, and each group of
 up to four branches hangs below a BUFx4 that stands in for the gate's delay.
 Each SRAM clock pin has a leaf of its own beside the pin, outside the macro's
@@ -455,13 +459,15 @@ group fits its count and span.
 
 After placement is legalized, each driver is given the size, BUFx6f to BUFx24,
 that brings the mean arrival of its registers closest to the median of all
-branches at SS with placement parasitics (two passes). Clock wires are
+branches at SS with placement parasitics, and in the second pass closest to
+the median moved by the branch's useful skew (Setup margin and useful skew,
+below). Clock wires are
 estimated on M5. The distribution and driver nets are routed with twice the
 layer spacing (rule ``clock_double_spacing``), and branch and leaf nets with
-the default rule. The tree stage then repairs setup and hold with the 20 ps
-hold margin, a second session repairs hold in shift with scan_en free
-(flow/shift_hold.tcl), and the global-route stage repairs again with the same
-margin.
+the default rule. The tree stage then reads the SDC again, repairs setup with
+16 ps of margin and hold by path class (Hold margin by path class, below), a
+second session repairs hold in shift with scan_en free (flow/shift_hold.tcl),
+and the global-route stage repairs again in the same way.
 ``scan_en`` is held constant by case analysis in both sign-off modes, and the
 flow's shift session leaves it free, so it is timed there from its port with
 the 2.0 ns shift budget. Its 12,700 loads get a buffer tree before global
@@ -514,6 +520,156 @@ the tree, so 1,500 cells leave room for both. Release 1.1 lost 12.2 ps of the
 up to 20 ps for the scatter of that loss. Cell power falls with the dummy
 loads and about 3,000 hold cells that the new tree does not need, and the
 final cell count follows from the same cells.
+
+Clock and hold targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the RTL (commit ee0eb04), the testbench, the floorplan, the
+pins and the placement of release 1.2 (3_place.odb SHA-1 581a0905) and changes
+the tree stage and the repairs. Its targets are those of release 1.2, against
+release 1.2's figures (run r14):
+
+=========================================== ================== =================
+figure                                      release 1.2 (r14)  release 1.3 target
+=========================================== ================== =================
+hold cells in the final netlist             9,701              1,500 at most
+final cells                                 78,156             71,500 at most
+setup, func, SS, sign-off                   +2.3 ps            +15.6 ps at least
+hold, sign-off, both modes, every corner    +5.3 ps at FF      +5 ps at least
+cell power at TT on the workload            24.77 mW           24.5 mW at most
+clock network power at TT                   6.13 mW            7.0 mW at most
+clk_core skew at SS, sign-off               85.1 ps            70 ps at most
+spread after the tree at SS (placement RC)  112.6 ps           110 ps at most
+clk_core mean insertion at SS, sign-off     297.1 ps           320 ps at most
+=========================================== ================== =================
+
+Setup in shift and at the other corners stays met, and so does every target of
+the specification.
+
+Hold margin by path class
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 repaired every hold endpoint to one 20 ps margin, derived from
+release 1.1's worst loss between the global-route estimate and sign-off. Most
+of its 9,701 hold cells sat on scan links, whose estimate and extraction
+differ little. Release 1.3 gives each class of endpoint its own margin:
+the +5 ps target plus the worst drop of that class from the flow's estimate to
+sign-off's extraction.
+
+scripts/hold_endpoints.tcl writes the hold slack of every endpoint of r14's
+databases: the flow's estimate (placement and global-route parasitics, slow
+and fast corner loaded together as in the flow's repairs, on 5_1_grt.odb with
+the SDC that the stage wrote) and extraction (sign-off's SPEF of r14 at SS, TT
+and FF, one corner a session, parasitics before the SDC as sign-off reads
+them), in func and in shift. scripts/hold_classes.py sorts the endpoints into
+classes by their worst hold path and the tree (scripts/tree_report.tcl) and
+gives the drop, flow slack minus extracted slack, as a distribution. The full
+tables are in runs/r16_hold_classes.rst. The drop is taken over the endpoints
+whose global-route slack lies between 20 and 25 ps: those that the repair left
+at its 20 ps margin or just above it. An endpoint with more flow slack has
+more room than its drop (every endpoint of r14 keeps +5.3 ps or more at
+sign-off). The flow repairs the worse of its slow and fast corner, which is
+the fast corner for hold. Extraction at SS keeps at least 19 ps more than the
+flow's slack in every class, and the TT drop stays below the FF drop, so the
+FF drop sets every margin:
+
+====================== ======== ========================= ====== ====================================
+class                  ends     FF drop, median / 99% /   margin derivation
+                       (func)   worst (ps)                (ps)
+====================== ======== ========================= ====== ====================================
+scan-in, one leaf      8,608    0.8 / 2.5 / 3.9           9      5 + 3.9
+scan-in, one gate      3,345    0.8 / 4.1 / 5.0           10     5 + 5.0
+scan-in, between gates 565      0.8 / 8.4 / 15.1          21     5 + 15.1, up to the next ps
+register D inputs      12,366   1.0 / 3.1 / 6.4           12     5 + 6.4, up to the next ps
+SRAM inputs            1,004    -0.9 / 10.5 / 11.7        17     5 + 11.7, up to the next ps
+from input ports       126      worst 21.7 (all ends)     27     5 + 21.7, up to the next ps
+clk_cfg to clk_core    127      extracted +36 ps at FF    12     as register D inputs
+output ports           177      -17.2 worst               12     as register D inputs
+====================== ======== ========================= ====== ====================================
+
+Scan-in pins between gates include the links from ungated registers and
+lockup latches. The class of inputs from ports holds the endpoints whose worst
+hold path starts at an input port, the reset synchronizers' first stages among
+them in shift (r15b's case, ``rst_core_n`` into ``u_core_reset.first_stage``
+at -1.5 ps at FF). None of its endpoints lay in the
+20 to 25 ps band, because no port path needed a hold cell in r14, so its
+worst drop over all its endpoints is taken: 21.7 ps, from ``sample_tlast``
+into ``u_sample_input.skid_last[1]`` (33.4 ps estimated, 11.7 ps
+extracted). That drop is not wire: the port delays refer to the register
+clock pin that arrives nearest the mean when the SDC is read
+(``at_mean_arrival``), and the flow read its SDC before it had parasitics, so
+its reference register (``u_checker/pending_first_bank``) was not sign-off's
+(``u_primary_cfar/test_reference[2]`` at FF). The tree stage and the shift
+session now read the SDC again once the tree is sized and estimated, and keep
+the larger margin until a release shows the drop gone. Scan-enable pins, which
+only the flow's shift session times (sign-off holds ``scan_en`` in both
+modes), keep the margin of register D inputs.
+
+flow/hold_repair.tcl repairs once per margin, from the largest down. Each
+pass leaves out the endpoints of classes with a smaller margin by a hold false
+path that it takes off again after the pass, so the last pass, at 9 ps, sees
+every endpoint. The tree stage and global routing (after the stage's own
+repair at the smallest margin, flow/route_hold.tcl) run the passes in func,
+and the shift session runs them in shift with placement parasitics, which is
+shift's last repair before the route.
+
+What extraction still shows below +5 ps on the routed database is repaired by
+the ECO stage (flow/eco.tcl with flow/eco_list.tcl), not by a larger margin
+before the route. Its round reads the routed database's own extraction, which
+is sign-off's, and repairs hold to 7 ps: the target and 2 ps for the wires of
+the nets that the round routes again.
+
+Setup margin and useful skew
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage's and global route's repairs keep 16 ps of setup margin
+(``TREE_SETUP_MARGIN``): sign-off read setup 2.5 ps better than the flow's
+global-route estimate on r14, so 16 ps leaves the +15.6 ps target with a few
+ps to spare. r15b's 16 ps margin stopped its hold repair with RSZ-0064 once the
+hold repair ran into it, so each hold pass that leaves hold below its margin
+runs again without the setup margin: hold comes first.
+
+The 50 worst setup paths of r14 at SS (scripts/setup_paths.tcl, sign-off's
+SPEF, slack +2.3 to +36.3 ps) launch from few registers: 25 from the branch
+of ``u_lockstep_control/u_gate_lag`` (24 of them from
+``checker_coefficient[12]`` alone, clock at 341.6 ps, 44 ps after the mean
+arrival) and 15 from ``u_coefficient_table.u_gate_coefficient`` (320.6 to
+322.2 ps), and 40 of them capture in the four ``u_gate_partial`` branches of
+the two engines (320.5 to 352.6 ps). ``u_gate_lag`` drives 352 registers
+over 153 um and was late for that reason, which the gate copies below
+take out. Beyond that, each branch's target arrival follows from the paths
+through it. After the drivers are sized to the median, the tree stage reads
+the worst setup slack of the paths that the branch's registers launch and of
+those that they capture (placement parasitics, SS, before the repair). A
+branch whose launches are below the setup margin while its captures have
+more slack is aimed earlier by the least of the shortfall, half the
+difference and 20 ps, and a branch whose captures are short is aimed later the
+same way. Half the difference keeps the branch's own captures no worse than
+its launches after the move. The hold cost of an earlier branch (its launches
+reach their captures sooner) falls to the hold repair after the tree, at the
+margins above.
+
+Gate copies
+^^^^^^^^^^^
+
+A driver cannot balance a branch net of any span. At SS the M5 clock wire
+of the platform's RC (19.3 ohm and 0.172 fF per um) adds an Elmore delay of
+0.5 r c L^2 + r L C_in, 8 ps for 60 um into a BUFx12 input (1.5 fF), 22 ps for
+100 um and 54 ps for 180 um, and the driver's own delay rises by about 0.35
+ps per fF (BUFx16f at 20 ps input slew: 25.4 ps at 11.5 fF, 38.4 ps at 46 fF).
+Four branch inputs within 60 um load a driver with about 25 fF and keep it near
+the median stage delay of r14 (33 ps), and r14's ungated groups of at most
+four branches within 60 um landed at 329 ps mean, before the median (347 ps).
+The gates whose branches spread further landed late in r14:
+``u_checker/u_gate_queue`` (14 branches over 179 um) at 393 ps mean and
+``u_primary/u_gate_beat`` (97 um) at 426 ps.
+
+So the tree stage splits each gate's branches into groups of at most four
+within 60 um, as for the ungated registers, and places a copy of the gate (the
+same cell, the same ``ENA`` and ``SE`` nets) beside each further group's
+driver. The copies hang on the level-2 buffers as taps of their own. The
+enable net then reaches every copy, and the repairs after the tree buffer it
+against its clock-gating setup check at SS.
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~

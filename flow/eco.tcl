@@ -12,7 +12,7 @@ proc add_step {args} {
   dict lappend round steps $args
   lset ::rounds end $round
 }
-proc hold_repair {margin} { add_step hold_repair $margin }
+proc hold_repair {margin {setup_margin 0}} { add_step hold_repair $margin $setup_margin }
 proc buffer_pins {cell pins} { add_step buffer_pins $cell $pins }
 proc buffer_port {cell port} { add_step buffer_port $cell $port }
 proc reroute_nets {nets} { add_step reroute_nets $nets }
@@ -73,7 +73,18 @@ read_sdc $sdc
 foreach corner $corners { read_spef -corner $corner [dict get $spef_files $corner] }
 # Sign-off times the D pins of the scan flops in shift. The case analysis on scan_en turns
 # those checks off in OpenSTA, so it is taken off for the repair.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  # Sign-off holds scan_en in both modes, so the scan-enable pins that freeing it times are
+  # left out of the repair.
+  set scan_enable_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend scan_enable_pins [sta::find_pin "[$inst getName]/SE"] }
+  }
+  set_false_path -hold -to $scan_enable_pins
+  puts "eco: [llength $scan_enable_pins] scan-enable pins left out of the hold repair"
+}
 
 set buffered_ports {}
 foreach step [dict get $round steps] {
@@ -123,7 +134,8 @@ foreach step [dict get $round steps] {
   set arguments [lassign $step kind]
   switch $kind {
     hold_repair {
-      repair_timing -hold -hold_margin [lindex $arguments 0] -verbose
+      lassign $arguments margin setup_margin
+      repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
     }
     buffer_pins {
       lassign $arguments cell names

@@ -32,3 +32,7 @@ r15b,4409f99,tree stage and global route (release 1.2 candidate),13.15,,20.0,0,,
 a6,4409f99 with a setup-only repair,tree stage and global route (scratch count of hold endpoints),,,,,,,register inputs below 20 ps hold slack with placement parasitics: 1510 D and 8252 SI; with global-route parasitics: 1514 D and 7936 SI; below 15 ps: 971 and 1780 (placement)
 r14,cc10346,detailed route and final (release 1.2),2.28,0,5.29,0,0,11769,7 iterations (18688 1862 1096 18 2 2 0) in 44 min 44 s at 12 threads (peak 15.0 GB); make final 56 min 44 s; 78156 cells of which 9701 HB; clock_report on the routed database: 269.9 to 355.0 ps (85.1 ps) mean 297.1 ps at SS and port registers within 25.3 ps; cells 24.767 mW and clock network 6.125 mW at TT (scripts/power_groups.tcl)
 r15bfinal,4409f99,detailed route and final (not released),25.04,0,-1.5,0,,,7 iterations (19172 1899 1118 14 3 3 0) in 45 min 32 s; sign-off timing (stopped after its timing checks): hold +1.7 ps SS and +2.2 ps FF in func and -1.5 ps FF in shift on rst_core_n into u_core_reset.first_stage
+r16,0b085c1,tree stage and global route (release 1.3 candidate),17.21,,10.03,0,,,gate copies (25 on 14 gates); useful skew on 12 branches; hold by class; 16 ps setup margin; 2461 HB after the tree stage and 2678 at global route; 71190 cells; spread 80.7 ps (clock_report estimate)
+r16b,0b085c1 with working-copy changes,tree stage and global route (not routed),16.86,,10.02,0,,,setup repair before useful skew (no branch moved); port-register branches kept at the median; port class from setup paths; 2485 HB after the tree stage and 2705 at global route
+r16c,0b085c1 with working-copy changes,tree stage (stopped after it),18.49,,,,,,r16b with the SRAM leaves on drivers of their own aimed at the earliest branch; SRAM pass 656 HB against 894 and register D pass 939 against 727; 2469 HB after the tree stage
+r16final,0b085c1,detailed route and final (release 1.3),24.54,0,0.03,0,0,,7 iterations (18920 1908 940 15 2 2 0) in 36 min 15 s at 12 threads (peak 14.5 GB); make final 55 min 35 s; 71182 cells of which 2678 HB; sign-off setup +24.5 ps SS and hold +0.03 ps FF; skew 50.9 ps; cells 24.687 mW and clock network 6.247 mW at TT

@@ -18,6 +18,10 @@ import collections
 import os
 import sys
 
+# The second column of the last table: the worst drop over endpoints with global-route slack
+# below this, for classes with no endpoint in the band.
+WIDE = 40.0
+
 CLASSES = [
     ("si_leaf", "scan-in, launch and capture on one leaf"),
     ("si_branch", "scan-in, one gate, different leaves"),
@@ -120,6 +124,7 @@ def main():
     print(f"in [{low:g}, {high:g}) ps.")
     print()
     margins = collections.defaultdict(float)
+    worst_all = collections.defaultdict(float)
     for mode in ("func", "shift"):
         flow = {rc: read_endpoints(os.path.join(folder, f"{prefix}_{mode}_{rc}.txt")) for rc in ("placement", "grt")}
         ext = {corner: read_endpoints(os.path.join(folder, f"{prefix}_{mode}_{corner}.txt")) for corner in ("SS", "TT", "FF")}
@@ -139,6 +144,10 @@ def main():
                 estimate = flow[rc][end][3]
                 if rc == "grt":
                     row["grt"].append(estimate)
+                if rc == "grt" and kind != "scan_enable" and estimate < WIDE:
+                    for corner in ("SS", "TT", "FF"):
+                        if end in ext[corner]:
+                            worst_all[kind] = max(worst_all[kind], estimate - ext[corner][end][3])
                 if not low <= flow["grt"].get(end, (0, 0, 0, -1e9))[3] < high:
                     continue
                 for corner in ("SS", "TT", "FF"):
@@ -175,9 +184,10 @@ def main():
     print(f"endpoints with global-route slack in [{low:g}, {high:g}) ps (scan-enable pins are not timed by")
     print("sign-off):")
     print()
+    print(f"  {'class':<11} {'band':>8}  {'below ' + str(int(WIDE)) + ' ps':>8}")
     for kind, text in CLASSES:
-        if kind in margins:
-            print(f"  {kind:<11} {margins[kind]:6.1f} ps  {text}")
+        if kind in margins or kind in worst_all:
+            print(f"  {kind:<11} {margins.get(kind, 0.0):6.1f} ps {worst_all.get(kind, 0.0):6.1f} ps  {text}")
 
 
 if __name__ == "__main__":

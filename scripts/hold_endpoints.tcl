@@ -11,6 +11,8 @@
 # HOLD_ENDPOINTS_SDC      constraints for the flow's estimate (default constraints/MODE.sdc):
 #                         the SDC that a stage wrote, whose port delays name the reference
 #                         pin that the stage chose
+# HOLD_ENDPOINTS_REREAD   1: read the SDC again once the estimate is in place, as the tree
+#                         stage and the shift session of release 1.3 do
 # HOLD_ENDPOINTS_OUT      output file
 #
 # The port delays refer to the register clock pin that arrives nearest the mean when the SDC
@@ -132,6 +134,10 @@ if {$rc eq "spef"} {
       exit 1
     }
     estimate_parasitics -global_routing
+  }
+  if {[setting HOLD_ENDPOINTS_REREAD 0]} {
+    read_sdc $sdc
+    if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
   }
 }
 
