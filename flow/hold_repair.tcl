@@ -30,6 +30,11 @@ proc hold_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Database names escape brackets and timing names do not.
+proc hold_timing_name {name} {
+  return [string map {\\ {}} $name]
+}
+
 # The instance that launches into an input pin, through buffers and delay cells.
 proc hold_launch_of {iterm} {
   set net [$iterm getNet]
@@ -102,7 +107,7 @@ proc hold_classes {} {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         if {[[$iterm getMTerm] getName] eq "clk"} continue
         set pin [hold_pin_name $iterm]
-        dict lappend classes [expr {[dict exists $port_ends $pin] ? "PORT" : "SRAM"}] $pin
+        dict lappend classes [expr {[dict exists $port_ends [hold_timing_name $pin]] ? "PORT" : "SRAM"}] $pin
       }
       continue
     }
@@ -116,7 +121,7 @@ proc hold_classes {} {
         dict lappend classes D $pin
         continue
       }
-      if {[dict exists $port_ends $pin]} {
+      if {[dict exists $port_ends [hold_timing_name $pin]]} {
         dict lappend classes PORT $pin
         continue
       }
