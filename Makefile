@@ -27,7 +27,7 @@ model:
 
 # sign-off checks on the sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 # constraints and taps on the placed database
 early: place

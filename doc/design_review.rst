@@ -14,7 +14,10 @@ hold targets of release 1.3), given the requirements, those sections and the
 databases of attempt r16 after the tree stage and global routing, and worked
 as cases at FF in both modes, at SS on a copied gate's enable, on the branches
 that useful skew moved, on the port registers and on power. Its sign-off
-figures were projections from r14's drop for each endpoint. The
+figures were projections from r14's drop for each endpoint. Rows 48 to 51
+were found in simulation of the RTL of ee0eb04 against the run control rule,
+and row 52 by a review of their repair of the same kind, worked as cases cycle
+by cycle and with a directed testbench of random run writes. The
 fix column gives the rule as the specification (plan.rst) and the interface
 specification (interface.rst) now state it, and the last column names the run
 that covers the case. Results are kept in verification.rst and runs/.
@@ -387,6 +390,51 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
      - low
      - Wording corrected in plan.rst.
      - plan.rst
+   * - 48
+     - Run set again while a pair was part received: beats 0 to 99 of a pair
+       taken, run cleared and set again 3,000 cycles later. The intake
+       restarted its beat count, but the retained slot kept loading from word
+       50, so the next whole pair left rotated by 100 samples.
+     - high
+     - Setting run drops the beats of a pair that the port has not finished,
+       in the input buffer, the packer and a partly loaded slot (plan.rst,
+       Run control).
+     - ``framing`` (cut after 100, 99 and 57 beats)
+   * - 49
+     - Run set again with two beats of a third pair waiting in the input
+       buffer behind two loaded slots. They were counted as beats 0 and 1 of
+       the next pair, so a correctly framed stream gave a framing error and
+       cleared run.
+     - high
+     - As row 48. The input buffer keeps only the tail of a pair that the port
+       had finished.
+     - ``framing`` (two beats in the input buffer)
+   * - 50
+     - Run set again while the pairs of a range bin cut by the stop were still
+       in the engines. Their commits came after the first-touch record was
+       cleared on the rise of run, so the next bin's first touches added onto
+       them.
+     - high
+     - The first commit of a range bin's first pair clears the record, and
+       run no longer does (plan.rst, Detection pass).
+     - ``doppler`` (cut in the fifth pair)
+   * - 51
+     - Run set again before the detection pass of a whole range bin had
+       started. The clear on the rise of run zeroed its sums, and the pass
+       took the tag that run had just loaded from START_BIN (40 for 42).
+     - high
+     - Each slot records its pair's range-bin tag, and the pass takes the tag
+       of the bin's twelfth pair (interface.rst, Detection stream).
+     - ``mode_change`` (run set before the third list)
+   * - 52
+     - If a range bin's first pair has no clean beat in its first pass or its
+       replay, no commit carries the first-commit mark, and the bin's later
+       pairs add onto the record of a bin cut before it. ``fault`` is already
+       raised by then.
+     - low
+     - Open. A flag set at such a pair's end would give the mark to the
+       bin's next commit.
+     - none
    * - 41
      - Leaf nets are estimated on M5 but route on M2 and M3, so the far sink
        of a 20-sink leaf is about 5 ps later than estimated, inside a branch.
@@ -401,13 +449,11 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
        ``u_sample_input.skid_data[0][67]/D`` from ``sample_tdata[3]`` got the
        12 ps margin (+14.5 ps at global route, -7.2 ps projected).
      - high
-     - Open. The case is confirmed on r16's extraction: that endpoint reads
-       +0.03 ps at FF, the worst hold of release 1.3 and below the +5 ps
-       target. The ECO round of flow/eco_list.tcl (hold to 7 ps on the routed
-       database's extraction) would repair it and was not run in the time of
-       this release. flow/hold_repair.tcl is left as it built release 1.3.
-       The fix, one name form on both sides and the class taken from the
-       start of the worst hold path, was not run.
+     - Fixed for release 1.4: flow/hold_repair.tcl compares the endpoint
+       names with their brackets unescaped, and the tree stage of r17 put 422
+       endpoints in the port class. The class is still taken from any hold
+       path that starts at a port, not from the start of the worst one.
+       On r16's extraction the case read +0.03 ps at FF.
      - r16 extraction (runs/r16_release_1_3.rst), sign-off hold
    * - 43
      - The class drops were taken over the endpoints that the 20 ps repair had
@@ -458,6 +504,51 @@ Testbench runs are those of tb/lunella_rsp_tb.sv, selected by ``+test=`` and
      - low
      - Wording corrected in plan.rst.
      - plan.rst
+   * - 48
+     - Run set again while a pair was part received: beats 0 to 99 of a pair
+       taken, run cleared and set again 3,000 cycles later. The intake
+       restarted its beat count, but the retained slot kept loading from word
+       50, so the next whole pair left rotated by 100 samples.
+     - high
+     - Setting run drops the beats of a pair that the port has not finished,
+       in the input buffer, the packer and a partly loaded slot (plan.rst,
+       Run control).
+     - ``framing`` (cut after 100, 99 and 57 beats)
+   * - 49
+     - Run set again with two beats of a third pair waiting in the input
+       buffer behind two loaded slots. They were counted as beats 0 and 1 of
+       the next pair, so a correctly framed stream gave a framing error and
+       cleared run.
+     - high
+     - As row 48. The input buffer keeps only the tail of a pair that the port
+       had finished.
+     - ``framing`` (two beats in the input buffer)
+   * - 50
+     - Run set again while the pairs of a range bin cut by the stop were still
+       in the engines. Their commits came after the first-touch record was
+       cleared on the rise of run, so the next bin's first touches added onto
+       them.
+     - high
+     - The first commit of a range bin's first pair clears the record, and
+       run no longer does (plan.rst, Detection pass).
+     - ``doppler`` (cut in the fifth pair)
+   * - 51
+     - Run set again before the detection pass of a whole range bin had
+       started. The clear on the rise of run zeroed its sums, and the pass
+       took the tag that run had just loaded from START_BIN (40 for 42).
+     - high
+     - Each slot records its pair's range-bin tag, and the pass takes the tag
+       of the bin's twelfth pair (interface.rst, Detection stream).
+     - ``mode_change`` (run set before the third list)
+   * - 52
+     - If a range bin's first pair has no clean beat in its first pass or its
+       replay, no commit carries the first-commit mark, and the bin's later
+       pairs add onto the record of a bin cut before it. ``fault`` is already
+       raised by then.
+     - low
+     - Open. A flag set at such a pair's end would give the mark to the
+       bin's next commit.
+     - none
 
 The same reading found these sound: the macro area of 8,193 um2, the core of
 about 207 x 138 um estimated before synthesis with a 100.3 um macro row and

@@ -249,7 +249,8 @@ clk_cfg    4.0 ns, asynchronous to clk_core 100 ps, 100 ps
 Sign-off times setup at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
 The README gives the results of the latest run. Every crossing between the two
 clocks is synchronized inside, so the top needs no relation between them in
-``func``.
+``func``. clk_cfg can have any period of 4.0 ns or more, at any phase to
+clk_core, and can stop between accesses while ``cfg_ack`` is low.
 
 The worst internal hold slack of release 1.3 (run r16) is +0.03 ps at FF
 and +3.7 ps at SS in both modes, on two port paths
@@ -606,7 +607,8 @@ Settings and the coefficient table can be written only while
 #. Set ``CONTROL.run``, then start the DMA.
 
 To stop, software clears ``run`` and waits for ``STATUS.stopped``. The pairs
-already loaded are finished and sent before ``stopped`` rises. A mode change
+already loaded are finished and sent before ``stopped`` rises. A pair that the
+DMA leaves unfinished keeps the slice from stopping. A mode change
 clears ``run``, waits for ``stopped``, writes ``CONTROL.mode`` and sets
 ``run`` again.
 
@@ -619,8 +621,8 @@ DMA model:
 
 * While ``sample_tready`` is high, the DMA offers a beat in at least 0.32 of
   the cycles, so a pair's 256 beats arrive within about 800 cycles.
-* The spectrum sink is ready in every cycle of a pair's 256-cycle interleave
-  except for isolated single cycles.
+* The spectrum sink drops ready in at most one cycle in ten, never in two
+  cycles in a row.
 * The detection sink takes the lists without long back-pressure.
 
 Longer back-pressure only slows the slice. The stall keeps the data correct.
@@ -635,8 +637,9 @@ so that the DMA can send, for each range bin, the 128 chirps of every two
 channels as one Doppler pair. In Doppler mode the range bins must follow in
 increasing order from ``START_BIN``, because the detection tag counts from it.
 
-A misplaced or missing ``sample_tlast`` is a framing error. The pair is
-dropped, ``run`` is cleared and ``sample_tready`` goes low. To recover,
+A misplaced or missing ``sample_tlast`` is a framing error. The partial pair
+is discarded, with the beat that has the error and at most one beat taken after
+it. ``run`` is cleared and ``sample_tready`` goes low. To recover,
 software waits for ``stopped``, rewrites ``START_BIN`` if needed, restarts the
 DMA at a chirp or range-bin boundary and sets ``run``. A range bin cut short
 by a stop gives no detection list.

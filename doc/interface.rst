@@ -9,39 +9,39 @@ rising edge.
 Ports
 -----
 
-=================== ===== ======== ==========================================
-port                dir   clock    function
-=================== ===== ======== ==========================================
-clk_core            in             core clock, 941 ps
-rst_core_n          in    clk_core core reset, active low, synchronized inside
-clk_cfg             in             register port clock, 4.0 ns
-rst_cfg_n           in    clk_cfg  register port reset, active low
-sample_tdata[63:0]  in    clk_core two channels of one sample
-sample_tvalid       in    clk_core
-sample_tlast        in    clk_core last beat of a pair
-sample_tready       out   clk_core registered
-spectrum_tdata[63:0] out  clk_core two channels of one spectrum bin
-spectrum_tuser[1:0] out   clk_core mismatch, replay
-spectrum_tvalid     out   clk_core
-spectrum_tlast      out   clk_core last beat of a pair
-spectrum_tready     in    clk_core
-detection_tdata[63:0] out clk_core detection or marker beat
-detection_tuser[1:0] out  clk_core mismatch, rerun
-detection_tvalid    out   clk_core
-detection_tlast     out   clk_core marker beat
-detection_tready    in    clk_core
-cfg_req             in    clk_cfg  request, four-phase
-cfg_write           in    clk_cfg  1 for a write
-cfg_addr[9:0]       in    clk_cfg  word address
-cfg_wdata[31:0]     in    clk_cfg
-cfg_rdata[31:0]     out   clk_cfg  valid while cfg_ack is high after a read
-cfg_ack             out   clk_cfg  acknowledge, four-phase
-fault               out   clk_core sticky until core reset
-scan_en             in             scan shift enable, 0 in func
-test_mode           in             test mode, 0 in func
-scan_in[7:0]        in    clk_core scan chain inputs
-scan_out[7:0]       out   clk_core scan chain outputs
-=================== ===== ======== ==========================================
+===================== ==== ======== ===========================================
+port                  dir  clock    function
+===================== ==== ======== ===========================================
+clk_core              in            core clock, 941 ps
+rst_core_n            in   clk_core core reset, active low, synchronized inside
+clk_cfg               in            register port clock
+rst_cfg_n             in   clk_cfg  register port reset, active low
+sample_tdata[63:0]    in   clk_core two channels of one sample
+sample_tvalid         in   clk_core
+sample_tlast          in   clk_core last beat of a pair
+sample_tready         out  clk_core registered
+spectrum_tdata[63:0]  out  clk_core two channels of one spectrum bin
+spectrum_tuser[1:0]   out  clk_core mismatch, replay
+spectrum_tvalid       out  clk_core
+spectrum_tlast        out  clk_core last beat of a pair
+spectrum_tready       in   clk_core
+detection_tdata[63:0] out  clk_core detection or marker beat
+detection_tuser[1:0]  out  clk_core mismatch, rerun
+detection_tvalid      out  clk_core
+detection_tlast       out  clk_core marker beat
+detection_tready      in   clk_core
+cfg_req               in   clk_cfg  request, four-phase
+cfg_write             in   clk_cfg  1 for a write
+cfg_addr[9:0]         in   clk_cfg  word address
+cfg_wdata[31:0]       in   clk_cfg
+cfg_rdata[31:0]       out  clk_cfg  valid while cfg_ack is high after a read
+cfg_ack               out  clk_cfg  acknowledge, four-phase
+fault                 out  clk_core sticky until core reset
+scan_en               in            scan shift enable, 0 in func
+test_mode             in            test mode, 0 in func
+scan_in[7:0]          in   clk_core scan chain inputs
+scan_out[7:0]         out  clk_core scan chain outputs
+===================== ==== ======== ===========================================
 
 The streams follow AXI4-Stream: a beat transfers on a rising edge where
 ``tvalid`` and ``tready`` are both high, and an offered beat stays unchanged
@@ -59,13 +59,16 @@ the 128 chirps' values of that range bin for two channels, and range bins
 follow in increasing order from ``START_BIN``.
 
 ``sample_tready`` is low while the core is in reset, while ``run`` is 0 and
-the pair being received has ended, and while no retained slot is free.
+the pair being received has ended, and while no retained slot is free. As the
+last free slot fills, up to two more beats can be taken. They wait in the input
+buffer, and a framing error on them is recorded when they leave it.
 
 A ``sample_tlast`` on any beat but the pair's last, or a pair's last beat
-without ``sample_tlast``, is a framing error. The partial pair is discarded
-(the beat with the error included), ``STATUS.framing_error`` is set,
-``FRAMING_COUNT`` counts up, ``run`` is cleared and ``sample_tready`` goes low.
-The next beat after software sets ``run`` again is beat 0 of pair 0.
+without ``sample_tlast``, is a framing error. The partial pair is discarded,
+with the beat that has the error and at most one beat taken after it.
+``STATUS.framing_error`` is set, ``FRAMING_COUNT`` counts up, ``run`` is
+cleared and ``sample_tready`` goes low. The next beat after software sets
+``run`` again is beat 0 of pair 0.
 
 Spectrum stream
 ---------------
@@ -102,8 +105,9 @@ bits     detection beat                marker beat
 63       0                             1
 ======== ============================= =====================================
 
-The range bin is ``START_BIN`` plus the number of range bins completed since
-``run`` was set, modulo 256. ``tuser`` has the spectrum stream's meaning:
+The range bin is ``START_BIN`` plus the number of earlier range bins received
+in full since ``run`` was set, modulo 256. A list that leaves after ``run`` is
+set again keeps its tag. ``tuser`` has the spectrum stream's meaning:
 bit 0 on the marker beat of a list that mismatched, bit 1 on every beat of a
 rerun list. A rerun list follows the first list directly.
 
@@ -123,12 +127,15 @@ with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
 in clk_core, with ``cfg_rdata`` valid for a read, and holds both until
 ``cfg_req`` falls. It then lowers ``cfg_ack``, and the master may raise the
 next request once ``cfg_ack`` is low. ``cfg_rdata`` is 0 after a write. An
-access takes about eight clk_cfg cycles from request to release.
+access takes about eight clk_cfg cycles from request to release. clk_cfg can
+have any period of 4.0 ns or more, at any phase to clk_core, and can stop
+between accesses while ``cfg_ack`` is low.
 
 While clk_core is in reset a request waits without acknowledgement and
 completes after the reset. While clk_cfg is in reset ``cfg_ack`` is low and
-no request is taken. An access that had reached clk_core before clk_cfg went
-into reset still completes there, and its acknowledge is dropped.
+no request is taken. A request still high when the clk_cfg reset ends is taken
+then. An access that had reached clk_core before clk_cfg went into reset still
+completes there, and its acknowledge is dropped.
 
 Registers
 ---------
@@ -157,8 +164,8 @@ address name               access fields
 ..0x3FF
 ======= ================== ====== ============================================
 
-Every register reads 0 after the core reset, except STATUS, which reads 0x1
-(``stopped``) once the core is out of reset.
+After the core reset every register reads 0 except IDENTITY, the coefficient
+window and STATUS, which reads 0x1 (``stopped``) once the core is out of reset.
 
 ``CONTROL.mode`` is a setting. ``CONTROL.run`` can be written at any time; a
 write that changes only ``run`` while not stopped is accepted. A write to
@@ -166,25 +173,27 @@ CONTROL while not stopped that would change ``mode`` is refused whole.
 
 STATUS bits:
 
-==== ================= =========================================================
-bit  name              meaning
-==== ================= =========================================================
-0    stopped           run is 0 and the engines, CFAR and output FIFOs are empty
-1    fault             the fault output; cleared only by the core reset
-2    write_refused     a settings or table write was refused (W1C)
-3    framing_error     a framing error occurred (W1C)
-4    spectrum_mismatch a spectrum pair mismatched (W1C)
+==== ================== =======================================================
+bit  name               meaning
+==== ================== =======================================================
+0    stopped            run is 0, the pair being received has ended, and the
+                        engines, CFAR and output FIFOs are empty
+1    fault              the fault output; cleared only by the core reset
+2    write_refused      a settings or table write was refused (W1C)
+3    framing_error      a framing error occurred (W1C)
+4    spectrum_mismatch  a spectrum pair mismatched (W1C)
 5    detection_mismatch a detection list mismatched (W1C)
-6    saturation        a stage saturated (W1C)
-==== ================= =========================================================
+6    saturation         a stage saturated (W1C)
+==== ================== =======================================================
 
 FAULT_INJECT fields: bit 0 ``once`` (clears itself after one corrupted beat),
 bit 1 ``every`` (every pair or list while set), bit 2 target (0 the checker's
 spectrum beat, 1 the checker's detection beat), bits 13:8 the data bit to
-invert, bits 23:16 the beat index within the pair or list. A beat index past
-the end of a pair corrupts nothing. An index past the last detection of a list
-corrupts its marker beat. FAULT_INJECT can be written at any time, and a write in the cycle that
-``once`` clears itself wins.
+invert, bits 23:16 the beat index within the pair or list. With both set,
+``every`` decides, and ``once`` clears after the first corrupted beat. A beat
+index past the end of a pair corrupts nothing. An index past the last detection
+of a list corrupts its marker beat. FAULT_INJECT can be written at any time,
+and a write in the cycle that ``once`` clears itself wins.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -194,7 +203,8 @@ A write of the low half is held in a register. A write of the high half writes
 the whole word, the held low half and the written high half, into the table.
 Software therefore writes the low half first. A read returns the half from the
 table. While not stopped, table writes are refused like settings, and table
-reads return 0.
+reads return 0. The table and the held low half keep their contents through
+the core reset.
 
 Where requests meet
 -------------------
@@ -203,7 +213,8 @@ Where requests meet
 case                                            outcome
 =============================================== ===============================================
 settings write while running                    ignored, write_refused set
-CONTROL write of run while running              accepted
+CONTROL write of run while running              accepted. Setting run lets whole pairs finish
+                                                and discards a partial pair
 coefficient write while running                 ignored, write_refused set
 coefficient read while running                  returns 0, table untouched
 FAULT_INJECT write while a beat is corrupted    the new value applies from the next beat
@@ -211,6 +222,8 @@ status W1C in the cycle a bit is set            the bit stays set
 counter write in the cycle it counts            cleared, the count is lost
 framing error in the cycle run is written       run is cleared
 access in the first cycle after core reset ends completes normally
+access as a core reset begins                   done before the reset, which clears it, or
+                                                done after it, and acknowledged once
 access during core reset                        waits, completes after the reset
 access during cfg reset                         not taken, no acknowledge
 misplaced or missing sample_tlast               pair dropped, run cleared, counted

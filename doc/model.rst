@@ -40,8 +40,8 @@ function                result
 ``SATURATION_COUNT`` counts primary-engine cycles. One cycle is one butterfly
 index j of one stage of one pair, because each lane completes one butterfly
 per cycle, and it counts once when any output component of either lane
-saturated. The model counts first passes only. A replay would count its
-cycles again in the RTL.
+saturated. The model counts first passes only. In the RTL, cycles of a
+replay, and of the work that a replay abandons, are counted too.
 
 Test vectors
 ------------
@@ -150,8 +150,14 @@ intake buffer                   two-beat skid, then a one-beat half register of
 input stall                     skid full, half register full, a slot held and
                                 a stage-0 read about to issue
 DMA model                       offers a beat in 0.32 of the cycles in which
-                                ``sample_tready`` is high, and nothing otherwise
-spectrum FIFO flag              at 12 of 16 beats (D = 4), sink always ready
+                                ``sample_tready`` is high, as the testbench's
+                                workload run does (an offer is due once the
+                                offers fall behind 0.32 of the ready cycles and
+                                comes at random up to three beats early)
+spectrum FIFO flag              at 12 of 16 beats (D = 4)
+spectrum sink                   with the DMA model, not ready in isolated single
+                                cycles at random (one in ten, never more),
+                                otherwise always ready
 CFAR pass                       160 advancing cycles after the last commit
 =============================== ================================================
 
@@ -179,33 +185,38 @@ Figures
 ================================= ============== ================= ===========
 run                               first 12 pairs steady state      its stalls
 ================================= ============== ================= ===========
-range, DMA model                  14,047         13,080 per chirp  792
+range, DMA model                  14,255         13,322 per chirp  1,034
 range, DMA always valid           13,547         13,080 per chirp  792
 range, DMA random at 0.32         14,096         13,216 per chirp  802
-Doppler, DMA model                6,672          6,204 per bin     696
+Doppler, DMA model                6,729          6,273 per bin     767
 Doppler, DMA always valid         6,291          6,048 per bin     672
 ================================= ============== ================= ===========
 
 A chirp ends when the last beat of its twelfth pair leaves the spectrum port,
 and the steady state is the longest chirp after the first two. The first
 figure counts from the first cycle in which ``sample_tready`` is high. Every
-run had no overwrite, no stale read, no compare misalignment and no deadlock,
-and the spectrum FIFO never held more than 3 beats, so the output stall never
-rose.
+run had no overwrite, no stale read, no compare misalignment and no deadlock.
+With the sink always ready the spectrum FIFO never held more than 3 beats, so
+the output stall never rose.
 
-With the DMA model the range workload takes 13,080 cycles per chirp, 420
-within the 13,500-cycle budget. In that chirp the 792 stall cycles are 216
-conflicts in the primary only, 216 in the checker only and 360 in both at
-once, and none from the input or output. A range pair takes 1,090 cycles:
-1,024 of issue and 66 of stalls. A boundary between two middle stages costs
-10 stall cycles, eight for the words still in the primary's pipeline and two
-more for the checker's, which conflicts two advancing cycles later. The
-boundary into the last stage costs 8 and the boundary after the interleave 8,
-because only half of the words in flight there go to a bank.
+With the DMA model the range workload takes 13,322 cycles per chirp, 178
+within the 13,500-cycle budget. Of the 1,034 stall cycles in that chirp, 792
+are bank conflicts (216 in the primary only, 216 in the checker only and 360
+in both at once) and 243 are output stalls, one cycle having both causes. None
+comes from the input. The port runs at full rate during the interleave, so the
+FIFO cannot drain while the sink drops ready. It fills to its flag, and every
+drop then costs an advancing cycle. With the sink always ready the chirp takes
+13,080 cycles. A range pair takes 1,090 cycles with the sink always ready:
+1,024 of issue and 66 of stalls. A boundary between two middle stages costs 10
+stall cycles, eight for the words still in the primary's pipeline and two more
+for the checker's, which conflicts two advancing cycles later. The boundary
+into the last stage costs 8 and the boundary after the interleave 8, because
+only half of the words in flight there go to a bank.
 
-A Doppler pair takes 504 cycles with the DMA always valid (448 of issue and
-56 of stalls). With the DMA model a Doppler pair's 128 beats need 400 cycles,
-longer than the about 370 cycles from the free slot to the next last stage,
-so the next stage 0 joins the interleave late and a range bin takes 6,204
-cycles. The CFAR pass never held a last stage: the next range bin's first last stage
-came at least 171 cycles after the previous pass had ended.
+A Doppler pair takes 504 cycles with the DMA always valid (448 of issue and 56
+of stalls). With the DMA model a Doppler pair's 128 beats need 400 cycles,
+longer than the about 370 cycles from the free slot to the next last stage, so
+the next stage 0 joins the interleave late and a range bin takes 6,273 cycles,
+71 of its stalls from the output. The CFAR pass never held a last stage: the
+next range bin's first last stage came at least 171 cycles after the previous
+pass had ended.

@@ -98,7 +98,8 @@ register is set (``RANGE_SCALE`` bit s, ``DOPPLER_SCALE`` bit s), rounded as
 above and saturated to [-32768, 32767]. A radix-2 stage can grow by
 1 + sqrt(2), so halving alone does not prevent overflow. Every stage therefore
 saturates, and ``SATURATION_COUNT`` counts the primary engine's cycles in which
-any output component saturated.
+any output component saturated. Cycles of a replay, and of the work that a
+replay abandons, are counted too.
 
 Magnitude and channel sums
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +265,9 @@ from its load until one of these:
 * ``fault`` was raised on the pair, once the replay's last beat has compared.
 
 With no free slot the packer lowers ``sample_tready`` and never stalls the
-engines.
+engines. ``sample_tready`` falls only once the last free slot's last word is
+written, so up to two more beats can be taken, and they wait in the input
+buffer until a slot is freed.
 
 Spectrum compare and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,8 +321,10 @@ bin's first last stage comes about 320 cycles after the last commit.
 The sums update (read, add, write with the mask) runs in every cycle, not only
 in advancing ones, and forwards whole words from the writes in flight, because
 a read of a word in the cycle that writes its other half returns an unknown
-word. The first-touch record of a copy is cleared when its pass and any rerun
-have finished, when ``run`` rises and at the core reset.
+word. The first-touch record of a copy is cleared at the core reset, when its
+pass and any rerun have finished, and by the first commit of a range bin's
+first pair. That commit carries a mark through the integrator pipeline, which
+reaches the checker's record two advancing cycles after the primary's.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -339,12 +344,35 @@ Run control
 -----------
 
 Settings and the coefficient table can be written only while the slice is
-stopped. Setting ``run`` clears the pair and range-bin counters, loads the
-range tag from ``START_BIN`` and makes the next beat beat 0 of pair 0.
-Clearing ``run`` stops the intake after the pair being received. The pairs in
-flight finish, and the ``stopped`` status bit is set once the engines, the
-CFAR pass and the output FIFOs are empty. A range bin left incomplete by a
-stop gives no detection list.
+stopped. Setting ``run`` (a write of 1 while ``run`` is 0) starts the intake at
+pair 0 with the range-bin tag ``START_BIN``, and the next beat taken is beat 0
+of pair 0, written from word 0 of a free slot. Clearing ``run`` stops the
+intake after the pair being received. The pairs in flight finish, and the
+``stopped`` status bit is set once that pair has ended and the engines, the
+CFAR pass and the output FIFOs are empty.
+
+``run`` can be set again before the slice has stopped. The earlier run's whole
+pairs then finish as they would have without the write, and the new run starts
+clean:
+
+* Pairs received whole before the write are finished and leave unchanged,
+  including a pair whose last beats are still in the input buffer or the
+  packer.
+* The beats of a pair not complete at the write (fewer taken at the port than
+  the pair's length) are discarded, whether they are in the input buffer, the
+  packer word or a partly loaded slot.
+* The intake's pair counter and range-bin tag restart (pair 0, ``START_BIN``)
+  at the point in the beat stream where the write fell. That is at once, or
+  after the last word of a pair that was received whole but not yet written to
+  its slot.
+
+Each retained slot records its pair's number and range-bin tag when its last
+word is written, and the detection pass of a range bin takes the tag of the
+bin's twelfth pair. A range bin whose twelve pairs were all received therefore
+gives its list from its own sums, with the tag it was received under, even
+when the list leaves after ``run`` is set again. A range bin cut by a stop
+gives no detection list, and its pairs add nothing to the sums of any later
+range bin.
 
 A settings or table write while not stopped is ignored and sets the sticky
 ``write_refused`` bit. The ``run`` bit, ``FAULT_INJECT``, the
@@ -368,9 +396,9 @@ The throughput rests on this DMA model, which the workload uses:
 
 * While ``sample_tready`` is high, the DMA offers a beat in at least 0.32 of the
   cycles, so a pair's 256 beats arrive within about 800 cycles.
-* The spectrum sink is ready in every cycle of a pair's 256-cycle interleave
-  except for isolated single cycles, and the detection sink takes the lists
-  without long back-pressure.
+* The spectrum sink drops ready in at most one cycle in ten, never in two
+  cycles in a row.
+* The detection sink takes the lists without long back-pressure.
 
 Longer back-pressure only slows the slice. The stall keeps the data correct.
 

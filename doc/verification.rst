@@ -49,12 +49,17 @@ DMA source          Sends pairs from the vector files, one job per pair. A beat
                     sequence that does not look at ``sample_tready``, and an
                     offered beat is held until it is taken. While no beat is
                     offered the data and ``sample_tlast`` are random. A job can
-                    carry a misplaced ``sample_tlast`` or none.
+                    carry a misplaced ``sample_tlast`` or none, or end part
+                    way through a pair. In the workload run the DMA is paced
+                    instead: an offer is due once the offers fall behind 0.32
+                    of the ready cycles in which it holds a pair, and it is
+                    raised at random up to three beats early.
 spectrum sink       Always ready, or ready in a set share of the cycles with
 detection sink      random stalls of 100 to 3,000 cycles (about one per 4,096
                     cycles), or ready except for runs of 1 to 5 cycles (about
                     one run per 16 cycles), or ready in exactly one cycle of
-                    four.
+                    four, or ready except for isolated single cycles at
+                    random (one in ten, never more and never two in a row).
 =================== ==========================================================
 
 A pair whose replay is left open on purpose (the FAULT_INJECT collisions
@@ -159,11 +164,13 @@ and reading STATUS and the counters. The run is selected by ``+test=`` and
 ==================== ========================================================== =============== =================
 run                  drives and checks                                          design review   vectors
 ==================== ========================================================== =============== =================
-workload             Three chirps in range mode, DMA at 500 of 1000 cycles,     2, 6, 14, 21    range
-                     sinks always ready. Prints ``FIGURE range_cycles`` and
-                     fails above 13,500 cycles. Fails if the DMA offered a
-                     beat in less than 0.32 of the cycles with
-                     ``sample_tready`` high. SATURATION_COUNT 0.
+workload             Three chirps in range mode at the limits of the DMA        2, 6, 14, 21    range
+                     model: the DMA paced at 0.32 of the ready cycles and the
+                     spectrum sink dropping ready in isolated single cycles.
+                     Prints ``FIGURE range_cycles`` and fails above 13,500
+                     cycles. Fails if the DMA offered a beat in less than
+                     0.32 of the cycles with ``sample_tready`` high and a pair
+                     to send. SATURATION_COUNT 0.
 doppler              Three range bins with all lists, then four pairs of a      1, 6, 8, 22     Doppler
                      fourth bin cut off by a stop (no list). Setting ``run``
                      again restarts the tag at START_BIN. A last bin whose
@@ -171,6 +178,12 @@ doppler              Three range bins with all lists, then four pairs of a      
                      cleared after its 30th beat: the pair and the list must
                      still come. Prints ``FIGURE doppler_cycles``. No
                      ``tuser`` bit and no ``fault`` anywhere (model case 8).
+                     Then, at CFAR_SCALE 15 and START_BIN 40 with the DMA
+                     always valid, ``run`` is cleared inside the fifth pair of
+                     a bin and set again about 45 cycles after its last beat,
+                     while those pairs are still in the engines. The five
+                     pairs leave as spectra and the next bin's list, tagged
+                     40, holds its own sums only.
 backpressure         Twelve range pairs, then two range bins at CFAR_SCALE 1    1, 2, 3, 5, 9,  range, Doppler
                      (24 to 39 detections a list, more than the FIFO holds),    23
                      with both sinks at a seeded share of ready cycles (300 to
@@ -256,6 +269,13 @@ framing              Range mode: ``sample_tlast`` on beat 100, none on beat     
                      drops its pair and whatever was taken after it, clears
                      ``run``, sets ``framing_error`` and counts. The loaded
                      pairs finish and a restart gives correct spectra and a
+                     list tagged START_BIN. Then ``run`` is cleared and set
+                     again about 3,000 cycles later while a pair is cut after
+                     100 or 99 beats (range) or 57 beats (Doppler), and, with
+                     the DMA always valid, while two beats of a third pair
+                     wait in the input buffer behind two loaded slots. The cut
+                     beats are dropped without a framing error, and the DMA's
+                     restart at a pair boundary gives correct spectra and a
                      list tagged START_BIN.
 fullscale            One full-scale chirp with no stage halved. Bit-exact       11, 23          full scale
                      saturated spectra, SATURATION_COUNT as the model gives
@@ -266,7 +286,12 @@ mode_change          Two chirps with the DMA offering a beat in every cycle,    
                      the last pair drained before ``run`` is cleared, a mode
                      change while stopped, a Doppler bin, and back to range
                      for a chirp with the spectrum sink ready in exactly one
-                     cycle of four.
+                     cycle of four. Then, at CFAR_SCALE 15 and START_BIN 40
+                     with the DMA always valid, three bins with ``run``
+                     cleared inside the last pair and set again about 40
+                     cycles after its last beat, before the third list has
+                     left. That list keeps its sums and tag 42, and the next
+                     bin is tagged 40.
 ==================== ========================================================== =============== =================
 
 Design review row 7 (macro models) is exercised by every run, because the bench

@@ -241,27 +241,50 @@ class Dma:
     def __init__(self, kind, rate, seed):
         self.kind = kind
         self.rate = rate
-        self.credit = 0.0
         self.valid = False
+        self.ready_cycles = 0
+        self.offered = 0
         self.random = random.Random(seed)
 
     def offer(self, ready):
         if self.valid or self.kind == "always":
             self.valid = True
-        elif ready:
-            if self.kind == "model":
-                self.credit += self.rate
-                if self.credit >= 1.0:
-                    self.credit -= 1.0
-                    self.valid = True
-            elif self.random.random() < self.rate:
+        elif self.kind == "model":
+            # as the testbench does it: the offer is due once the offers fall
+            # behind the rate, and it comes at random up to three beats early
+            if self.offered < self.rate * (self.ready_cycles + 1) + self.random.uniform(0.0, 3.0):
                 self.valid = True
+        elif ready and self.random.random() < self.rate:
+            self.valid = True
+        if ready:
+            self.ready_cycles += 1
+            self.offered += self.valid
         return self.valid
+
+
+class Sink:
+    def __init__(self, kind, seed):
+        self.kind = kind
+        self.dropped = False
+        self.drops = 0
+        self.cycles = 0
+        self.random = random.Random(seed + 1000)
+
+    def ready(self):
+        # isolated single cycles, one in ten and never more
+        self.cycles += 1
+        if (self.kind == "drops" and not self.dropped and self.random.random() < 1.0 / 9.0
+                and 10 * (self.drops + 1) <= self.cycles):
+            self.dropped = True
+            self.drops += 1
+            return False
+        self.dropped = False
+        return True
 
 
 class Model:
     def __init__(self, mode="range", pairs=72, dma="model", rate=0.32, seed=1,
-                 doppler_rule="rule", input_rule="rule", deadlock_limit=20000):
+                 doppler_rule="rule", input_rule="rule", deadlock_limit=20000, sink=None):
         self.mode = mode
         self.stages = STAGES[mode]
         self.points = 1 << self.stages
@@ -273,6 +296,9 @@ class Model:
         self.primary = Engine("primary", 128)
         self.checker = Engine("checker", 128)
         self.dma = Dma(dma, rate, seed)
+        if sink is None:
+            sink = "drops" if dma == "model" else "always"
+        self.sink = Sink(sink, seed)
 
         self.current = self.sequencer.next_slot()
         self.delay = [None] * LAG
@@ -432,7 +458,8 @@ class Model:
             self.dma.valid = False
             self.accept()
 
-        if self.fifo and self.fifo[0][2] < self.cycle:
+        sink_ready = self.sink.ready()
+        if self.fifo and self.fifo[0][2] < self.cycle and sink_ready:
             pair, last, _ = self.fifo.popleft()
             if last:
                 self.pair_leave[pair] = self.cycle
@@ -516,7 +543,11 @@ def describe(model, label):
             f"{cause} {counts[cause]}" for cause in CAUSES))
     lines.append(f"  whole run: {model.cycle} cycles, {len(model.stall_log)} stalls ("
                  + ", ".join(f"{cause} {model.stalls[cause]}" for cause in CAUSES) + ")")
-    lines.append(f"  spectrum FIFO peak {model.fifo_peak} beats")
+    lines.append(f"  spectrum FIFO peak {model.fifo_peak} beats, sink not ready in "
+                 f"{model.sink.drops} of {model.cycle} cycles")
+    if model.dma.ready_cycles:
+        lines.append(f"  DMA offered a beat in {model.dma.offered} of {model.dma.ready_cycles} "
+                     f"ready cycles ({model.dma.offered / model.dma.ready_cycles:.4f})")
     if model.mode == "doppler":
         slack = model.cfar_slack()
         lines.append(f"  CFAR wait held the last stage for {model.sequencer.cfar_waits} slots, "
@@ -555,7 +586,8 @@ def main():
           "Doppler keeps bank A")
     print(f"assumed: spectrum FIFO flag at {FIFO_DEPTH - FIFO_MARGIN} beats, CFAR pass "
           f"{CFAR_PASS} advancing cycles, skid {SKID_DEPTH} beats with a one-beat packer half "
-          f"register, DMA at {arguments.rate} beats per ready cycle")
+          f"register, DMA at {arguments.rate} beats per ready cycle, spectrum sink not ready in "
+          f"isolated single cycles (one in ten) with the DMA model")
     print()
 
     failures = []

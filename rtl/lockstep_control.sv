@@ -5,9 +5,7 @@ module lockstep_control #(
     input  logic         core_reset,
     input  logic         scan_en,
     input  logic         run,
-    input  logic         run_rise,
     input  logic         mode,
-    input  logic [7:0]   start_bin,
 
     // stall causes
     input  logic         primary_conflict,
@@ -22,6 +20,8 @@ module lockstep_control #(
     input  logic [1:0]   slot_loaded,
     input  logic [3:0]   slot_pair_0,
     input  logic [3:0]   slot_pair_1,
+    input  logic [7:0]   slot_tag_0,
+    input  logic [7:0]   slot_tag_1,
     output logic         release_valid,
     output logic         release_slot,
     output logic         primary_command_valid,
@@ -58,9 +58,11 @@ module lockstep_control #(
     output logic         primary_commit_valid,
     output logic [63:0]  primary_commit_data,
     output logic [6:0]   primary_commit_bin,
+    output logic         primary_commit_first,
     output logic         checker_commit_valid,
     output logic [63:0]  checker_commit_data,
     output logic [6:0]   checker_commit_bin,
+    output logic         checker_commit_first,
     output logic         primary_cfar_start,
     output logic         checker_cfar_start,
     output logic [7:0]   range_tag,
@@ -171,7 +173,10 @@ module lockstep_control #(
     localparam logic [1:0] PASS_DRAIN = 2'd1;
     localparam logic [1:0] PASS_STARTED = 2'd2;
 
-    assign bin_done = pair_done & mode & ((compare_slot ? slot_pair_1 : slot_pair_0) == 4'd11);
+    logic [3:0] compare_pair;
+
+    assign compare_pair = compare_slot ? slot_pair_1 : slot_pair_0;
+    assign bin_done = pair_done & mode & (compare_pair == 4'd11);
     assign primary_cfar_start = advance & (pass_state == PASS_DRAIN) & (drain_count == 5'd0);
     assign checker_cfar_start = advance & checker_start_delay[1];
 
@@ -182,10 +187,8 @@ module lockstep_control #(
             checker_start_delay <= 2'b00;
             range_tag <= 8'd0;
         end else begin
-            if (run_rise) begin
-                range_tag <= start_bin;
-            end else if (checker_cfar_start) begin
-                range_tag <= range_tag + 8'd1;
+            if (bin_done) begin
+                range_tag <= compare_slot ? slot_tag_1 : slot_tag_0;
             end
 
             if (advance) begin
@@ -282,6 +285,8 @@ module lockstep_control #(
     logic [127:0] committed;
     logic         commit;
     logic [6:0]   commit_bin;
+    logic         pair_committed;
+    logic         commit_first;
 
     for (genvar i = 0; i < 7; i++) begin : g_reverse
         assign commit_bin[i] = compare_position[6 - i];
@@ -292,6 +297,11 @@ module lockstep_control #(
     assign primary_commit_data = compare_primary_data;
     assign primary_commit_bin = commit_bin;
 
+    // The first commit of a range bin clears the first-touch record in the
+    // integrators, so a bin cut by a stop leaves nothing in the next one.
+    assign commit_first = commit & ~pair_committed & (compare_pair == 4'd0);
+    assign primary_commit_first = commit_first;
+
     always_ff @(posedge clk) begin
         if (core_reset | pair_done) begin
             committed <= 128'd0;
@@ -300,9 +310,18 @@ module lockstep_control #(
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (core_reset | pair_done) begin
+            pair_committed <= 1'b0;
+        end else if (commit) begin
+            pair_committed <= 1'b1;
+        end
+    end
+
     logic        commit_lag_valid [0:1];
     logic [63:0] commit_lag_data [0:1];
     logic [6:0]  commit_lag_bin [0:1];
+    logic        commit_lag_first [0:1];
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -318,16 +337,19 @@ module lockstep_control #(
         if (commit) begin
             commit_lag_data[0] <= compare_checker_data;
             commit_lag_bin[0] <= commit_bin;
+            commit_lag_first[0] <= commit_first;
         end
         if (advance & commit_lag_valid[0]) begin
             commit_lag_data[1] <= commit_lag_data[0];
             commit_lag_bin[1] <= commit_lag_bin[0];
+            commit_lag_first[1] <= commit_lag_first[0];
         end
     end
 
     assign checker_commit_valid = advance & commit_lag_valid[1];
     assign checker_commit_data = commit_lag_data[1];
     assign checker_commit_bin = commit_lag_bin[1];
+    assign checker_commit_first = commit_lag_first[1];
 
     // fault and status
     always_ff @(posedge clk) begin

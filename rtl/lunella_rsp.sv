@@ -160,6 +160,7 @@ module lunella_rsp (
     logic         word_abort;
     logic         word_accept;
     logic         skid_full;
+    logic         tail_pending;
     logic         slot_open;
     logic         intake_busy;
 
@@ -180,6 +181,7 @@ module lunella_rsp (
         .word_last     (word_last),
         .word_abort    (word_abort),
         .skid_full     (skid_full),
+        .tail_pending  (tail_pending),
         .framing_error (framing_error),
         .run_clear     (run_clear),
         .busy          (intake_busy)
@@ -199,6 +201,8 @@ module lunella_rsp (
     logic [1:0]   slot_loaded;
     logic [3:0]   slot_pair_0;
     logic [3:0]   slot_pair_1;
+    logic [7:0]   slot_tag_0;
+    logic [7:0]   slot_tag_1;
     logic         release_valid;
     logic         release_slot;
     logic         slots_busy;
@@ -219,6 +223,8 @@ module lunella_rsp (
         .scan_en             (scan_en),
         .advance             (advance),
         .run_rise            (run_rise),
+        .tail_pending        (tail_pending),
+        .start_bin           (start_bin),
         .word_valid          (word_valid),
         .word_data           (word_data),
         .word_last           (word_last),
@@ -233,6 +239,8 @@ module lunella_rsp (
         .slot_loaded         (slot_loaded),
         .slot_pair_0         (slot_pair_0),
         .slot_pair_1         (slot_pair_1),
+        .slot_tag_0          (slot_tag_0),
+        .slot_tag_1          (slot_tag_1),
         .release_valid       (release_valid),
         .release_slot        (release_slot),
         .busy                (slots_busy),
@@ -465,9 +473,11 @@ module lunella_rsp (
     logic        primary_commit_valid;
     logic [63:0] primary_commit_data;
     logic [6:0]  primary_commit_bin;
+    logic        primary_commit_first;
     logic        checker_commit_valid;
     logic [63:0] checker_commit_data;
     logic [6:0]  checker_commit_bin;
+    logic        checker_commit_first;
     logic        primary_cfar_start;
     logic        checker_cfar_start;
     logic [7:0]  range_tag;
@@ -481,9 +491,7 @@ module lunella_rsp (
         .core_reset                (core_reset),
         .scan_en                   (scan_en),
         .run                       (run),
-        .run_rise                  (run_rise),
         .mode                      (mode),
-        .start_bin                 (start_bin),
         .primary_conflict          (primary_conflict),
         .checker_conflict          (checker_conflict),
         .input_stall               (input_stall),
@@ -494,6 +502,8 @@ module lunella_rsp (
         .slot_loaded               (slot_loaded),
         .slot_pair_0               (slot_pair_0),
         .slot_pair_1               (slot_pair_1),
+        .slot_tag_0                (slot_tag_0),
+        .slot_tag_1                (slot_tag_1),
         .release_valid             (release_valid),
         .release_slot              (release_slot),
         .primary_command_valid     (primary_command_valid),
@@ -524,9 +534,11 @@ module lunella_rsp (
         .primary_commit_valid      (primary_commit_valid),
         .primary_commit_data       (primary_commit_data),
         .primary_commit_bin        (primary_commit_bin),
+        .primary_commit_first      (primary_commit_first),
         .checker_commit_valid      (checker_commit_valid),
         .checker_commit_data       (checker_commit_data),
         .checker_commit_bin        (checker_commit_bin),
+        .checker_commit_first      (checker_commit_first),
         .primary_cfar_start        (primary_cfar_start),
         .checker_cfar_start        (checker_cfar_start),
         .range_tag                 (range_tag),
@@ -597,10 +609,10 @@ module lunella_rsp (
         .core_reset         (core_reset),
         .scan_en            (scan_en),
         .advance            (advance),
-        .run_rise           (run_rise),
         .commit_valid       (primary_commit_valid),
         .commit_data        (primary_commit_data),
         .commit_bin         (primary_commit_bin),
+        .commit_first       (primary_commit_first),
         .cfar_read          (primary_cfar_read),
         .cfar_read_address  (primary_cfar_read_address),
         .cfar_read_data     (primary_cfar_read_data),
@@ -621,10 +633,10 @@ module lunella_rsp (
         .core_reset         (core_reset),
         .scan_en            (scan_en),
         .advance            (advance),
-        .run_rise           (run_rise),
         .commit_valid       (checker_commit_valid),
         .commit_data        (checker_commit_data),
         .commit_bin         (checker_commit_bin),
+        .commit_first       (checker_commit_first),
         .cfar_read          (checker_cfar_read),
         .cfar_read_address  (checker_cfar_read_address),
         .cfar_read_data     (checker_cfar_read_data),

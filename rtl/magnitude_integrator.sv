@@ -5,12 +5,12 @@ module magnitude_integrator #(
     input  logic        core_reset,
     input  logic        scan_en,
     input  logic        advance,
-    input  logic        run_rise,
 
     // clean beats to add, in advancing cycles
     input  logic        commit_valid,
     input  logic [63:0] commit_data,
     input  logic [6:0]  commit_bin,
+    input  logic        commit_first,
 
     // reads of the detection pass, and the end of the range bin
     input  logic        cfar_read,
@@ -49,6 +49,7 @@ module magnitude_integrator #(
 
     // absolute values
     logic [6:0]  abs_bin;
+    logic        abs_first;
     logic [15:0] abs_component [4];
 
     always_ff @(posedge clk) begin
@@ -61,6 +62,7 @@ module magnitude_integrator #(
 
     always_ff @(posedge stage_clk) begin
         abs_bin <= commit_bin;
+        abs_first <= commit_first;
         for (int k = 0; k < 4; k++) begin
             abs_component[k] <= commit_data[16*k+15] ? 16'(-commit_data[16*k +: 16]) : commit_data[16*k +: 16];
         end
@@ -68,6 +70,7 @@ module magnitude_integrator #(
 
     // larger part and three eighths of the smaller, per lane
     logic [6:0]  split_bin;
+    logic        split_first;
     logic [15:0] larger [2];
     logic [13:0] smaller_part [2];
 
@@ -93,6 +96,7 @@ module magnitude_integrator #(
 
     always_ff @(posedge stage_clk) begin
         split_bin <= abs_bin;
+        split_first <= abs_first;
         for (int lane = 0; lane < 2; lane++) begin
             larger[lane] <= i_larger[lane] ? abs_component[2*lane] : abs_component[2*lane+1];
             smaller_part[lane] <= i_larger[lane] ? triple_q[lane][16:3] : triple_i[lane][16:3];
@@ -101,6 +105,7 @@ module magnitude_integrator #(
 
     // lane magnitudes
     logic [6:0]  magnitude_bin;
+    logic        magnitude_first;
     logic [15:0] magnitude [2];
 
     always_ff @(posedge clk) begin
@@ -113,6 +118,7 @@ module magnitude_integrator #(
 
     always_ff @(posedge stage_clk) begin
         magnitude_bin <= split_bin;
+        magnitude_first <= split_first;
         for (int lane = 0; lane < 2; lane++) begin
             magnitude[lane] <= larger[lane] + {2'b00, smaller_part[lane]};
         end
@@ -124,6 +130,7 @@ module magnitude_integrator #(
     // of advancing cycles for the last write, so the lag is kept.
     logic        fetch_valid;
     logic [6:0]  fetch_bin;
+    logic        fetch_first;
     logic [16:0] fetch_sum;
 
     always_ff @(posedge clk) begin
@@ -148,6 +155,7 @@ module magnitude_integrator #(
 
     always_ff @(posedge update_clk) begin
         fetch_bin <= magnitude_bin;
+        fetch_first <= magnitude_first;
         fetch_sum <= {1'b0, magnitude[0]} + {1'b0, magnitude[1]};
     end
 
@@ -194,6 +202,7 @@ module magnitude_integrator #(
     // whole word as this copy knows it, and the three writes that a read can
     // miss are forwarded by word, newest first.
     logic [6:0]  wait_bin;
+    logic        wait_first;
     logic [16:0] wait_sum;
     logic        wait_forward [3];
 
@@ -220,6 +229,7 @@ module magnitude_integrator #(
 
     always_ff @(posedge update_clk) begin
         wait_bin <= fetch_bin;
+        wait_first <= fetch_first;
         wait_sum <= fetch_sum;
         wait_forward[0] <= wait_valid & (wait_bin[6:1] == fetch_bin[6:1]);
         wait_forward[1] <= add_valid & (add_bin[6:1] == fetch_bin[6:1]);
@@ -227,7 +237,7 @@ module magnitude_integrator #(
 
         add_bin <= wait_bin;
         add_sum <= wait_sum;
-        add_first <= ~touched[wait_bin] & ~(add_valid & (add_bin == wait_bin));
+        add_first <= wait_first | (~touched[wait_bin] & ~(add_valid & (add_bin == wait_bin)));
         add_forward[0] <= wait_forward[0];
         add_forward[1] <= wait_forward[1];
         add_forward[2] <= wait_forward[2];
@@ -289,15 +299,22 @@ module magnitude_integrator #(
     assign sums_write_mask = write_bin[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
     assign sums_write_data = {{11'd0, write_word[1]} ^ POLARITY, {11'd0, write_word[0]} ^ POLARITY};
 
+    // The first commit of a range bin clears the record as it leaves the wait
+    // stage. An add ahead of it can only be from a bin cut by a stop, whose
+    // record is dropped with it.
+    logic touched_clear;
+
+    assign touched_clear = core_reset | pass_finished | (wait_valid & wait_first);
+
     clock_gate u_touched_gate (
         .clk         (clk),
-        .enable      (core_reset | run_rise | pass_finished | add_valid),
+        .enable      (touched_clear | add_valid),
         .test_enable (scan_en),
         .gated_clk   (touched_clk)
     );
 
     always_ff @(posedge touched_clk) begin
-        if (core_reset | run_rise | pass_finished) begin
+        if (touched_clear) begin
             touched <= '0;
         end else if (add_valid) begin
             touched[add_bin] <= 1'b1;

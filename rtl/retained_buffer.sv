@@ -4,6 +4,8 @@ module retained_buffer (
     input  logic         scan_en,
     input  logic         advance,
     input  logic         run_rise,
+    input  logic         tail_pending,
+    input  logic [7:0]   start_bin,
 
     input  logic         word_valid,
     input  logic [127:0] word_data,
@@ -21,6 +23,8 @@ module retained_buffer (
     output logic [1:0]   slot_loaded,
     output logic [3:0]   slot_pair_0,
     output logic [3:0]   slot_pair_1,
+    output logic [7:0]   slot_tag_0,
+    output logic [7:0]   slot_tag_1,
     input  logic         release_valid,
     input  logic         release_slot,
     output logic         busy,
@@ -56,6 +60,16 @@ module retained_buffer (
     logic [1:0] slot_state [0:1];
     logic [3:0] pair_count;
     logic [3:0] slot_pair [0:1];
+    logic [7:0] bin_tag;
+    logic [7:0] slot_tag [0:1];
+    logic       restart_pending;
+    logic       pair_written;
+    logic       restart;
+
+    // The counters restart where the write of run fell in the beat stream,
+    // which is after the last word of a pair that the port had finished.
+    assign pair_written = write_go & word_last & ~word_abort;
+    assign restart = (run_rise & ~tail_pending) | (restart_pending & pair_written);
 
     assign slot_open = slot_state[load_slot] != LOADED;
 
@@ -66,6 +80,8 @@ module retained_buffer (
             load_slot <= 1'b0;
             load_word <= 7'd0;
             pair_count <= 4'd0;
+            bin_tag <= 8'd0;
+            restart_pending <= 1'b0;
         end else begin
             if (word_abort) begin
                 load_word <= 7'd0;
@@ -76,6 +92,7 @@ module retained_buffer (
                 if (word_last) begin
                     slot_state[load_slot] <= LOADED;
                     slot_pair[load_slot] <= pair_count;
+                    slot_tag[load_slot] <= bin_tag;
                     load_word <= 7'd0;
                     load_slot <= ~load_slot;
                 end else begin
@@ -85,9 +102,19 @@ module retained_buffer (
             end
 
             if (run_rise) begin
+                restart_pending <= tail_pending;
+            end else if (pair_written) begin
+                restart_pending <= 1'b0;
+            end
+
+            if (restart) begin
                 pair_count <= 4'd0;
-            end else if (write_go & word_last & ~word_abort) begin
+                bin_tag <= start_bin;
+            end else if (pair_written) begin
                 pair_count <= (pair_count == 4'd11) ? 4'd0 : pair_count + 4'd1;
+                if (pair_count == 4'd11) begin
+                    bin_tag <= bin_tag + 8'd1;
+                end
             end
 
             if (release_valid) begin
@@ -99,6 +126,8 @@ module retained_buffer (
     assign slot_loaded = {slot_state[1] == LOADED, slot_state[0] == LOADED};
     assign slot_pair_0 = slot_pair[0];
     assign slot_pair_1 = slot_pair[1];
+    assign slot_tag_0 = slot_tag[0];
+    assign slot_tag_1 = slot_tag[1];
     assign busy = (slot_state[0] != FREE) | (slot_state[1] != FREE);
 
     // retained read register

@@ -17,6 +17,7 @@ module sample_input (
     output logic         word_last,
     output logic         word_abort,
     output logic         skid_full,
+    output logic         tail_pending,
 
     output logic         framing_error,
     output logic         run_clear,
@@ -45,10 +46,12 @@ module sample_input (
     logic [63:0] head_data;
     logic [1:0]  count_next;
 
+    logic [1:0]  held_count;
+
     assign head_data = skid_data[0];
     assign head_last = skid_last[0];
     assign skid_full = skid_count == 2'd2;
-    assign count_next = skid_count + {1'b0, transfer} - {1'b0, take};
+    assign count_next = held_count + {1'b0, transfer};
 
     always_ff @(posedge clk) begin
         if (take) begin
@@ -56,7 +59,7 @@ module sample_input (
             skid_last[0] <= skid_last[1];
         end
         if (transfer) begin
-            if (skid_count == {1'b0, take}) begin
+            if (held_count == 2'd0) begin
                 skid_data[0] <= sample_tdata;
                 skid_last[0] <= sample_tlast;
             end else begin
@@ -74,8 +77,33 @@ module sample_input (
     logic        mismatch;
 
     assign can_take = slot_open & ~(word_valid & word_last) & (~beat_index[0] | ~word_valid | word_accept);
-    assign take = (skid_count != 2'd0) & (discard | can_take);
+    assign take = (skid_count != 2'd0) & (discard | can_take) & ~run_rise;
     assign mismatch = take & ~discard & (head_last != (beat_index == last_beat));
+
+    // run set again
+    // Beats of a pair that the port has not finished are dropped. The input
+    // buffer can still hold the tail of the pair before it, which is kept, and
+    // the packer holds beats of the unfinished pair only when the buffer holds
+    // fewer than input_index of them.
+    logic [1:0] kept_count;
+    logic       drop_packer;
+
+    always_comb begin
+        if (discard) begin
+            kept_count = 2'd0;
+        end else if (input_index == 8'd0) begin
+            kept_count = skid_count;
+        end else if (input_index < {6'd0, skid_count}) begin
+            kept_count = skid_count - input_index[1:0];
+        end else begin
+            kept_count = 2'd0;
+        end
+    end
+
+    assign drop_packer = (input_index != 8'd0) & (input_index > {6'd0, skid_count});
+    assign held_count = run_rise ? kept_count : skid_count - {1'b0, take};
+    assign tail_pending = ~drop_packer & ((kept_count != 2'd0) | (beat_index != 8'd0)
+                        | (word_valid & ~(word_accept & word_last)));
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -90,7 +118,7 @@ module sample_input (
             run_clear <= 1'b0;
         end else begin
             skid_count <= count_next;
-            word_abort <= mismatch;
+            word_abort <= mismatch | (run_rise & drop_packer);
             framing_error <= mismatch;
             run_clear <= mismatch;
 
@@ -100,8 +128,11 @@ module sample_input (
 
             if (run_rise) begin
                 discard <= 1'b0;
-                beat_index <= 8'd0;
-                input_index <= 8'd0;
+                input_index <= {7'd0, transfer};
+                if (drop_packer) begin
+                    beat_index <= 8'd0;
+                    word_valid <= 1'b0;
+                end
             end else if (mismatch) begin
                 discard <= 1'b1;
                 beat_index <= 8'd0;

@@ -393,6 +393,7 @@ module lunella_rsp_tb;
     int dma_rate = 500;
     bit dma_vary = 1'b0;
     bit dma_long_gaps = 1'b0;
+    bit dma_paced = 1'b0;
     int dma_gap = 0;
     logic [31:0] dma_random = 32'h1;
     int sample_beats = 0;
@@ -443,6 +444,10 @@ module lunella_rsp_tb;
     int sink_permille [0:1] = '{1000, 1000};
     bit sink_stalls [0:1] = '{1'b0, 1'b0};
     bit sink_short [0:1] = '{1'b0, 1'b0};
+    bit sink_single [0:1] = '{1'b0, 1'b0};
+    bit sink_dropped [0:1] = '{1'b0, 1'b0};
+    int sink_cycles [0:1] = '{0, 0};
+    int sink_drops [0:1] = '{0, 0};
     int sink_period [0:1] = '{0, 0};
     int sink_stall [0:1] = '{0, 0};
     logic [31:0] sink_random [0:1] = '{32'h2, 32'h3};
@@ -451,6 +456,19 @@ module lunella_rsp_tb;
         sink_random[stream] = xorshift(sink_random[stream]);
         if (sink_period[stream] != 0) begin
             return core_cycle % sink_period[stream] == 0;
+        end
+
+        // isolated single-cycle drops, one cycle in ten and never more
+        if (sink_single[stream]) begin
+            sink_cycles[stream]++;
+            if (!sink_dropped[stream] && sink_random[stream] % 9 == 0
+                && 10 * (sink_drops[stream] + 1) <= sink_cycles[stream]) begin
+                sink_dropped[stream] = 1'b1;
+                sink_drops[stream]++;
+                return 1'b0;
+            end
+            sink_dropped[stream] = 1'b0;
+            return 1'b1;
         end
         if (sink_stall[stream] > 0) begin
             sink_stall[stream]--;
@@ -580,6 +598,14 @@ module lunella_rsp_tb;
                 dma_random = xorshift(dma_random);
                 if (dma_gap > 0) begin
                     dma_gap--;
+                end else if (dma_paced) begin
+                    // The offer is due once the offers fall behind 0.32 of the ready
+                    // cycles, and it comes at random up to three beats early.
+                    int lead;
+                    lead = int'(dma_random[20:0] % 3000);
+                    if (1000 * offered_ready_cycles < 320 * (ready_cycles + 1) + lead) begin
+                        dma_offer = 1'b1;
+                    end
                 end else if (dma_long_gaps && dma_random[31:21] == 11'd0) begin
                     dma_gap = 100 + int'(dma_random[11:0] % 1400);
                 end else if ((dma_random[20:0] % 1000) < dma_rate) begin
@@ -597,7 +623,8 @@ module lunella_rsp_tb;
             sample_tdata = {dma_random, ~dma_random};
             sample_tlast = dma_random[7];
         end
-        if (sample_tready === 1'b1) begin
+        // ready cycles in which the DMA holds a pair to send
+        if (sample_tready === 1'b1 && dma_busy) begin
             ready_cycles++;
             if (dma_offer) begin
                 offered_ready_cycles++;
@@ -1067,7 +1094,7 @@ module lunella_rsp_tb;
 
     task automatic report_dma();
         if (ready_cycles > 0) begin
-            $display("sample stream: a beat was offered in %0d of %0d cycles with sample_tready high",
+            $display("sample stream: a beat was offered in %0d of the %0d cycles with sample_tready high and a pair to send",
                      offered_ready_cycles, ready_cycles);
         end
     endtask
@@ -1198,7 +1225,8 @@ module lunella_rsp_tb;
         int chirp_end [0:2];
         time_limit_ns = 70000.0;
         setup(1'b0);
-        dma_rate = 500;
+        dma_paced = 1'b1;
+        sink_single[0] = 1'b1;
         start(1'b0);
         for (int pair = 0; pair < RANGE_PAIRS; pair++) begin
             send_pair(RANGE, pair, CLEAN);
@@ -1218,6 +1246,7 @@ module lunella_rsp_tb;
             end
         end
         report_dma();
+        $display("spectrum sink: ready dropped in %0d of %0d cycles", sink_drops[0], sink_cycles[0]);
         if (offered_ready_cycles * 100 < ready_cycles * 32) begin
             fail("the sample stream offered beats in less than 0.32 of the ready cycles");
         end
@@ -1228,7 +1257,7 @@ module lunella_rsp_tb;
 
     task automatic test_doppler();
         int start_bin = int'(settings[3]);
-        time_limit_ns = 80000.0;
+        time_limit_ns = 120000.0;
         setup(1'b0);
         check_computed_lists(int'(settings[2]));
         dma_rate = 500;
@@ -1267,6 +1296,11 @@ module lunella_rsp_tb;
         dma_rate = 500;
         final_checks(7'b000_0001, 32'd0);
         reg_expect(SATURATION_COUNT, 32'd0, 32'hFFFF, "SATURATION_COUNT of the Doppler vectors");
+
+        // run set again while the pairs of a cut range bin are in the engines
+        reg_write(CFAR_SCALE, 32'd15);
+        reg_write(START_BIN, 32'd40);
+        rerun_in_cut_bin(2, 0, 40, 15);
     endtask
 
     task automatic test_backpressure();
@@ -1977,8 +2011,138 @@ module lunella_rsp_tb;
         reg_expect(FRAMING_COUNT, 32'(count), 32'hFFFF, "FRAMING_COUNT");
     endtask
 
+    // The DMA sends part of a pair and pauses, run is cleared and set again,
+    // and the DMA starts over at a pair boundary. The cut beats must be gone
+    // and the next pair written from word 0 of its slot.
+    task automatic rerun_after_cut_pair(int source, int whole, int cut, int restart);
+        bit doppler = source == DOPPLER;
+        $display("run set again after %0d beats of a %s pair", cut, source_name(source));
+        start(doppler);
+        send_pair(source, whole, CLEAN);
+        send_bad_pair(source, whole + 1, cut, 511);
+        wait_dma();
+        reg_write(CONTROL, {30'd0, doppler, 1'b0});
+        wait_core(3000);
+        expect_status(7'b000_0000, "STATUS while the cut pair waits for its remaining beats");
+        start(doppler);
+        if (doppler) begin
+            send_bin(restart / PAIRS, int'(settings[3]), CLEAN);
+        end else begin
+            send_pair(source, restart, CLEAN);
+            send_pair(source, restart + 1, CLEAN);
+        end
+        wait_outputs();
+        reg_expect(CONTROL, 32'd1, 32'h1, "CONTROL.run after setting it again");
+        stop();
+        final_checks(7'b000_0001, 32'd0);
+    endtask
+
+    // Two loaded pairs hold both slots, so the first beats of the next pair
+    // wait in the input buffer across the clear and the new run.
+    task automatic rerun_with_buffered_beats(int first);
+        $display("run set again with two beats in the input buffer");
+        dma_rate = 1000;
+        start(1'b0);
+        send_pair(RANGE, first, CLEAN);
+        send_pair(RANGE, first + 1, CLEAN);
+        send_bad_pair(RANGE, first + 2, 2, 511);
+        wait_dma();
+        wait_core(40);
+        reg_write(CONTROL, 32'd0);
+        wait_core(40);
+        start(1'b0);
+        for (int pair = first + 3; pair < first + 6; pair++) begin
+            send_pair(RANGE, pair, CLEAN);
+        end
+
+        // A false framing error would leave the DMA waiting for good.
+        for (int cycle = 0; cycle < 8000 && (dma_busy || dma_jobs.size() > 0); cycle++) begin
+            @(posedge clk_core);
+        end
+        reg_expect(CONTROL, 32'd1, 32'h1, "CONTROL.run after the restart");
+        expect_status(7'b000_0000, "STATUS after the restart");
+        reg_expect(FRAMING_COUNT, 32'd0, 32'hFFFF, "FRAMING_COUNT after the restart");
+        if (dma_busy || dma_jobs.size() > 0) begin
+            fail("the three pairs after the restart were not taken");
+            finish_test();
+        end
+        wait_outputs();
+        stop();
+        dma_rate = 500;
+        final_checks(7'b000_0001, 32'd0);
+    endtask
+
+    // Clears run while the DMA is inside its last queued pair and gives the
+    // cycle in which that pair's last beat was taken.
+    task automatic clear_run_inside(int receiving, output int last_cycle);
+        while (dma_jobs.size() > 0 || !dma_busy || dma_beat < receiving) begin
+            @(posedge clk_core);
+        end
+        ready_low_after_pair = 1'b1;
+        reg_write(CONTROL, {30'd0, doppler_mode, 1'b0});
+        if (!dma_busy) begin
+            fail("testbench: the DMA ended its pair before run was cleared");
+        end
+        while (dma_busy) begin
+            @(posedge clk_core);
+        end
+        last_cycle = core_cycle;
+    endtask
+
+    // Five pairs of a range bin, cut by the stop, are still in the engines
+    // when run is set again. Their late commits must not reach the next bin.
+    task automatic rerun_in_cut_bin(int cut_bin, int next_bin, int tag, int scale);
+        int last_cycle;
+        $display("run set again with pairs of a cut range bin in the engines");
+        dma_rate = 1000;
+        start(1'b1);
+        for (int pair = 0; pair < 5; pair++) begin
+            send_pair(DOPPLER, cut_bin * PAIRS + pair, CLEAN);
+        end
+        clear_run_inside(20, last_cycle);
+        wait_core(last_cycle + 35 - core_cycle);
+        start(1'b1);
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            send_pair(DOPPLER, next_bin * PAIRS + pair, CLEAN);
+        end
+        computed_list(next_bin, -1, -1, tag, scale);
+        expect_list(next_bin, CLEAN);
+        wait_outputs();
+        stop();
+        dma_rate = 500;
+        final_checks(7'b000_0001, 32'd0);
+    endtask
+
+    // The last range bin before the stop is whole but its list has not left
+    // when run is set again. It keeps its own sums and tag.
+    task automatic rerun_before_list(int next_bin, int tag, int scale);
+        int last_cycle;
+        $display("run set again before the list of the last whole range bin");
+        dma_rate = 1000;
+        start(1'b1);
+        for (int bin = 0; bin < DOPPLER_BINS; bin++) begin
+            for (int pair = 0; pair < PAIRS; pair++) begin
+                send_pair(DOPPLER, bin * PAIRS + pair, CLEAN);
+            end
+            computed_list(bin, -1, -1, tag + bin, scale);
+            expect_list(bin, CLEAN);
+        end
+        clear_run_inside(20, last_cycle);
+        wait_core(last_cycle + 30 - core_cycle);
+        start(1'b1);
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            send_pair(DOPPLER, next_bin * PAIRS + pair, CLEAN);
+        end
+        computed_list(next_bin, -1, -1, tag, scale);
+        expect_list(next_bin, CLEAN);
+        wait_outputs();
+        stop();
+        dma_rate = 500;
+        final_checks(7'b000_0001, 32'd0);
+    endtask
+
     task automatic test_framing();
-        time_limit_ns = 60000.0;
+        time_limit_ns = 150000.0;
         setup(1'b0);
 
         // sample_tlast on beat 100
@@ -2020,6 +2184,12 @@ module lunella_rsp_tb;
         reg_write(FRAMING_COUNT, 32'h0000_0077);
         reg_expect(FRAMING_COUNT, 32'd0, 32'hFFFF, "FRAMING_COUNT after a write");
         final_checks(7'b000_0001, 32'd0);
+
+        // run set again while a pair is incomplete
+        rerun_after_cut_pair(RANGE, 3, 100, 6);
+        rerun_after_cut_pair(RANGE, 9, 99, 14);
+        rerun_after_cut_pair(DOPPLER, 2 * PAIRS, 57, 0);
+        rerun_with_buffered_beats(PAIRS);
     endtask
 
     task automatic test_fullscale();
@@ -2055,7 +2225,7 @@ module lunella_rsp_tb;
 
     task automatic test_mode_change();
         int start_bin = int'(settings[3]);
-        time_limit_ns = 100000.0;
+        time_limit_ns = 150000.0;
         setup(1'b0);
 
         // two chirps with the DMA always valid, then the stream ends
@@ -2087,6 +2257,12 @@ module lunella_rsp_tb;
         sink_period[0] = 0;
         stop();
         final_checks(7'b000_0001, 32'd0);
+
+        // run set again before the last whole range bin's list has left
+        check_computed_lists(int'(settings[2]));
+        reg_write(CFAR_SCALE, 32'd15);
+        reg_write(START_BIN, 32'd40);
+        rerun_before_list(0, 40, 15);
     endtask
 
     // test selection
