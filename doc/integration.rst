@@ -626,11 +626,12 @@ DMA model:
 * The detection sink takes the lists without long back-pressure.
 
 Longer back-pressure only slows the slice. The stall keeps the data correct.
-On the workload run of the testbench the DMA offered a beat in 9,216 of the
-19,372 cycles with ``sample_tready`` high (0.48), and a chirp took 13,072
-cycles (12.3 us, ``range_cycles`` in sign-off full_r12_record). The cycle
-model gives 13,216 cycles per chirp with the DMA at exactly 0.32
-(doc/model.rst).
+The workload run of the testbench holds the slice to this model. The DMA
+offered a beat in 9,216 of the 28,791 cycles with ``sample_tready`` high and a
+pair to send (0.32), the spectrum sink dropped ready in 4,036 of 40,757
+cycles, and a chirp took 13,256 cycles (12.5 us, ``bench_range_cycles`` of the
+sign-off function run on commit 44e1acd). The cycle model gives 13,322 cycles
+per chirp with the same DMA and sink (doc/model.rst).
 
 Range spectra leave in bit-reversed bin order. The SoC writes them to memory
 so that the DMA can send, for each range bin, the 128 chirps of every two

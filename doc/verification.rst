@@ -43,17 +43,22 @@ register master     Four-phase accesses from a queue, one at a time. While
                     ``cfg_req`` is low, ``cfg_addr``, ``cfg_wdata`` and
                     ``cfg_write`` carry random values. A reset of clk_cfg
                     abandons the access in progress.
-DMA source          Sends pairs from the vector files, one job per pair. A beat
-                    is offered in a set share of the cycles (500 of 1000 unless
-                    stated, 1000 for "DMA always valid") from a seeded xorshift
-                    sequence that does not look at ``sample_tready``, and an
-                    offered beat is held until it is taken. While no beat is
-                    offered the data and ``sample_tlast`` are random. A job can
-                    carry a misplaced ``sample_tlast`` or none, or end part
-                    way through a pair. In the workload run the DMA is paced
-                    instead: an offer is due once the offers fall behind 0.32
-                    of the ready cycles in which it holds a pair, and it is
-                    raised at random up to three beats early.
+DMA source          Sends pairs from the vector files, one job per pair. A
+                    beat is offered in a set share of the cycles (500 of 1000
+                    unless stated, 1000 for "DMA always valid") from a seeded
+                    xorshift sequence that does not look at ``sample_tready``,
+                    and an offered beat is held until it is taken. The driver
+                    fails the run if ``sample_tvalid`` falls or
+                    ``sample_tdata`` or ``sample_tlast`` changes while a beat
+                    refused at the last rising edge is offered. Only a reset
+                    of the DMA, with which the bench restarts it after a
+                    framing error or a core reset, may withdraw such a beat.
+                    While no beat is offered the data and ``sample_tlast`` are
+                    random. A job can carry a misplaced ``sample_tlast`` or
+                    none, or end part way through a pair. In the workload run
+                    the DMA is paced instead: an offer is due once the offers
+                    fall behind 0.32 of the ready cycles in which it holds a
+                    pair, and it is raised at random up to three beats early.
 spectrum sink       Always ready, or ready in a set share of the cycles with
 detection sink      random stalls of 100 to 3,000 cycles (about one per 4,096
                     cycles), or ready except for runs of 1 to 5 cycles (about
@@ -276,7 +281,18 @@ framing              Range mode: ``sample_tlast`` on beat 100, none on beat     
                      wait in the input buffer behind two loaded slots. The cut
                      beats are dropped without a framing error, and the DMA's
                      restart at a pair boundary gives correct spectra and a
-                     list tagged START_BIN.
+                     list tagged START_BIN. Last, two range pairs go back to
+                     back into an idle slice with the DMA always valid, and
+                     ``run`` is cleared inside the second and set again to land
+                     3 edges before to 2 edges after the edge of its last beat
+                     (planned on the clk_cfg edge, landing 4 clk_core edges
+                     after it). A second pair cut by the landing is sent only
+                     up to it, without ``sample_tlast``, and the next pair is
+                     offered from the cycle after the landing, where its first
+                     beat is taken after a cut. A cut pair leaves nothing, a
+                     whole pair whose last beat waits in the input buffer or
+                     packer leaves whole, and the next pair is correct with no
+                     status bit or count.
 fullscale            One full-scale chirp with no stage halved. Bit-exact       11, 23          full scale
                      saturated spectra, SATURATION_COUNT as the model gives
                      it (7,905), then eight more chirps, after which it must
@@ -757,7 +773,7 @@ in control logic (one proved equivalent, one set aside and redrawn).
 ==================== ======= ======== ==================================================
 run                  result  time (s) figure
 ==================== ======= ======== ==================================================
-workload             pass    0.8      range_cycles 13,072 (limit 13,500)
+workload             pass    0.8      range_cycles 13,072 (limit 13,500; DMA at 0.48)
 doppler              pass    0.5      doppler_cycles 6,048
 backpressure seed 1  pass    0.9      lists of 39 and 30 detections, range_cycles
                                       13,072 with the DMA always valid
@@ -774,9 +790,16 @@ fullscale            pass    1.9      SATURATION_COUNT 7,905 after one chirp, 0x
 mode_change          pass    1.5
 ==================== ======= ======== ==================================================
 
-In the workload the DMA offered a beat in 9,216 of 19,372 cycles with
-``sample_tready`` high (0.48), and the last spectrum beats of the three chirps
-left at cycles 28,658, 41,738 and 54,810.
+That workload run offered a beat in 9,216 of 19,372 cycles with
+``sample_tready`` high (0.48), with both sinks always ready. The workload now
+runs at the limits of the DMA model. In the sign-off function run on commit
+44e1acd (``--only lock,design,bench,mutants,coverage``) the DMA offered a beat
+in 9,216 of the 28,791 cycles with ``sample_tready`` high and a pair to send,
+the spectrum sink dropped ready in 4,036 of 40,757 cycles, and the last
+spectrum beats of the three chirps left at cycles 29,112, 42,373 and 55,629
+(``range_cycles`` 13,256). That run passed bench 16 of 16 items, coverage
+99.8% of 1,302 lines and 551 of 555 branches, and mutants 29 of 30 over all
+modules and 19 of 20 in control logic, with survivors 25 and 97.
 
 FAULT_INJECT collision
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -401,7 +401,10 @@ module lunella_rsp_tb;
     int ready_cycles = 0;
     int offered_ready_cycles = 0;
     int dma_first_cycle = 0;
+    int dma_last_cycle = 0;
     bit ready_low_after_pair = 1'b0;
+    bit sample_held = 1'b0;
+    logic [64:0] sample_held_beat = '0;
 
     // Each job is one pair as the DMA sends it. A misplaced sample_tlast ends
     // the job early, and last_beat past the length sends no tlast at all.
@@ -434,10 +437,13 @@ module lunella_rsp_tb;
         expect_list(bin, passes, fault_beat);
     endtask
 
-    task automatic dma_flush();
+    // Software resets the DMA channel to restart it at a pair boundary. Its
+    // reset is the one case in which an offered beat may be withdrawn.
+    task automatic dma_reset();
         dma_jobs.delete();
         dma_busy = 1'b0;
         dma_offer = 1'b0;
+        sample_held = 1'b0;
     endtask
 
     // output sinks
@@ -623,6 +629,11 @@ module lunella_rsp_tb;
             sample_tdata = {dma_random, ~dma_random};
             sample_tlast = dma_random[7];
         end
+        if (sample_held && (sample_tvalid !== 1'b1 || {sample_tlast, sample_tdata} !== sample_held_beat)) begin
+            fail($sformatf("sample beat withdrawn or changed before it was taken, at cycle %0d", core_cycle + 1));
+        end
+        sample_held = sample_tvalid === 1'b1 && sample_tready !== 1'b1;
+        sample_held_beat = {sample_tlast, sample_tdata};
         // ready cycles in which the DMA holds a pair to send
         if (sample_tready === 1'b1 && dma_busy) begin
             ready_cycles++;
@@ -647,6 +658,7 @@ module lunella_rsp_tb;
             if (dma_beat == int'(dma_job.length)) begin
                 dma_busy = 1'b0;
                 dma_jobs_done++;
+                dma_last_cycle = core_cycle + 1;
                 if (ready_low_after_pair) begin
                     ready_low_from = core_cycle + 3;
                     ready_low_after_pair = 1'b0;
@@ -1780,7 +1792,7 @@ module lunella_rsp_tb;
         end
         wait_core(200);
         check_reset_values("after a core reset in traffic");
-        dma_flush();
+        dma_reset();
 
         // restart at a range-bin boundary, with a fresh range tag
         setup(1'b0);
@@ -2004,7 +2016,7 @@ module lunella_rsp_tb;
             @(posedge clk_core);
         end
         wait_core(50);
-        dma_flush();
+        dma_reset();
         reg_expect(CONTROL, 32'd0, 32'h1, "CONTROL.run after a framing error");
         wait_stopped();
         expect_status(7'b000_1001, "STATUS after a framing error");
@@ -2141,6 +2153,127 @@ module lunella_rsp_tb;
         final_checks(7'b000_0001, 32'd0);
     endtask
 
+    // The rising clk_cfg edge that registers the request is kept 50 ps clear
+    // of clk_core edges. run_rise is then high from the fourth clk_core edge
+    // after it, and a beat taken at that edge or earlier belongs to the old run.
+    localparam int RUN_WRITE_EDGES = 4;
+
+    task automatic plan_run_write(realtime earliest, output realtime fall_time, output int landing);
+        fall_time = CFG_FIRST_EDGE + 2.0 + 4.0 * $ceil((earliest - CFG_FIRST_EDGE - 2.0) / 4.0);
+        forever begin
+            realtime rise_time = fall_time + 2.0;
+            int passed = int'($floor((rise_time - CORE_FIRST_EDGE) / period_ns)) + 1;
+            realtime previous = CORE_FIRST_EDGE + (passed - 1) * period_ns;
+            if (rise_time - previous > 0.05 && previous + period_ns - rise_time > 0.05) begin
+                landing = passed + RUN_WRITE_EDGES;
+                return;
+            end
+            fall_time += 4.0;
+        end
+    endtask
+
+    // edges from the first beat of pair A to the last beat of pair B
+    int pair_span = 0;
+
+    // Pairs A and B go back to back into an idle slice with the DMA always
+    // valid. run is cleared inside B and set again to land offset edges after
+    // the planned edge of B's last beat, and pair C is offered from the
+    // run_rise cycle on. A B cut by the landing is sent only up to it, without
+    // sample_tlast, so that C's beat 0 is taken in the run_rise cycle as beat 0
+    // of the new run.
+    task automatic rerun_near_pair_end(int first, int offset);
+        realtime fall_time;
+        int landing;
+        int begin_cycle;
+        int end_cycle;
+        int ticket;
+        plan_run_write($realtime + (pair_span + 100) * period_ns, fall_time, landing);
+        begin_cycle = landing - offset - pair_span;
+        end_cycle = offset < 0 ? landing : landing - offset;
+        while (core_cycle < begin_cycle - 1) begin
+            @(posedge clk_core);
+        end
+        send_pair(RANGE, first, CLEAN);
+        if (offset < 0) begin
+            send_bad_pair(RANGE, first + 1, RANGE_POINTS + offset, 511);
+        end else begin
+            send_pair(RANGE, first + 1, CLEAN);
+        end
+        wait_core(2);
+        if (dma_first_cycle != begin_cycle) begin
+            fail($sformatf("testbench: pair A started at cycle %0d, planned %0d", dma_first_cycle, begin_cycle));
+        end
+
+        // clear run inside B
+        while (dma_jobs.size() > 0 || !dma_busy || dma_beat == 0) begin
+            @(posedge clk_core);
+        end
+        reg_write(CONTROL, 32'd0);
+
+        // set it again
+        #(fall_time - 3.0 - $realtime);
+        issue(1'b1, CONTROL, 32'd1, 0, ticket);
+        while (core_cycle < landing) begin
+            @(posedge clk_core);
+        end
+        if (dma_busy) begin
+            fail($sformatf("testbench: pair B still sending at cycle %0d, planned to end at %0d", core_cycle, end_cycle));
+        end else if (dma_last_cycle != end_cycle) begin
+            fail($sformatf("testbench: pair B ended at cycle %0d, planned %0d", dma_last_cycle, end_cycle));
+        end
+        send_pair(RANGE, first + 2, CLEAN);
+        complete(ticket);
+        if (cfg_request_time - fall_time > 0.01 || fall_time - cfg_request_time > 0.01) begin
+            fail($sformatf("testbench: run raised at %0.3f ns, planned %0.3f ns", cfg_request_time, fall_time));
+        end
+
+        wait_outputs();
+        if (offset < 0) begin
+            $display("run set again %0d edges before the end of pair B, after %0d of its beats", -offset,
+                     RANGE_POINTS + offset);
+            if (dma_first_cycle != landing + 1) begin
+                fail($sformatf("testbench: pair C started at cycle %0d, planned %0d", dma_first_cycle, landing + 1));
+            end
+        end else begin
+            $display("run set again %0d edges after the end of pair B, pair C taken from %0d edges after the landing",
+                     offset, dma_first_cycle - landing);
+        end
+        reg_expect(CONTROL, 32'd1, 32'h1, "CONTROL.run after setting it again");
+        expect_status(7'b000_0000, "STATUS after setting run again");
+        reg_expect(FRAMING_COUNT, 32'd0, 32'hFFFF, "FRAMING_COUNT after setting run again");
+    endtask
+
+    // The first pass sets run again well after B has ended and measures the
+    // span that the others plan with.
+    task automatic rerun_sweep();
+        int begin_cycle;
+        $display("run set again around the end of a pair");
+        dma_rate = 1000;
+        start(1'b0);
+        send_pair(RANGE, 0, CLEAN);
+        send_pair(RANGE, 1, CLEAN);
+        while (dma_jobs.size() > 1 || !dma_busy || dma_beat == 0) begin
+            @(posedge clk_core);
+        end
+        begin_cycle = dma_first_cycle;
+        while (dma_jobs.size() > 0 || !dma_busy || dma_beat == 0) begin
+            @(posedge clk_core);
+        end
+        reg_write(CONTROL, 32'd0);
+        wait_dma();
+        pair_span = dma_last_cycle - begin_cycle;
+        start(1'b0);
+        send_pair(RANGE, 2, CLEAN);
+        wait_outputs();
+
+        for (int offset = -3; offset <= 2; offset++) begin
+            rerun_near_pair_end(3 * (offset + 4), offset);
+        end
+        stop();
+        dma_rate = 500;
+        final_checks(7'b000_0001, 32'd0);
+    endtask
+
     task automatic test_framing();
         time_limit_ns = 150000.0;
         setup(1'b0);
@@ -2190,6 +2323,7 @@ module lunella_rsp_tb;
         rerun_after_cut_pair(RANGE, 9, 99, 14);
         rerun_after_cut_pair(DOPPLER, 2 * PAIRS, 57, 0);
         rerun_with_buffered_beats(PAIRS);
+        rerun_sweep();
     endtask
 
     task automatic test_fullscale();
