@@ -7,6 +7,9 @@ SIGNOFF_CONFIG := signoff/lunella_rsp.toml
 
 include flow/flow.mk
 include flow/eco_checks.mk
+
+# The release is the ECO stage's database: the base flow with the rounds of flow/eco_list.tcl.
+VIEWS_FROM := $(ECO_RESULTS)
 include flow/views.mk
 include tb/tb.mk
 
@@ -46,16 +49,18 @@ check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) --show fault
 
 # project checks that sign-off does not make
-own-checks: final
+# The ECO keeps the base flow's placement, tree and scan chains, so the floorplan check reads
+# the placed database and the rest read the ECO's.
+own-checks: eco
 	$(PYTHON) scripts/fourstate.py
-	$(PYTHON) scripts/fourstate.py --netlist $(FLOW_RESULTS)/6_final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v
+	$(PYTHON) scripts/fourstate.py --netlist $(ECO_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
-	$(PYTHON) scripts/check_cells.py --final $(FLOW_RESULTS)/6_final.odb
-	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/clock_report.tcl
+	$(PYTHON) scripts/check_cells.py --final $(ECO_RESULTS)/6_final.odb
+	CLOCK_REPORT_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # the release run: every check, with the release bars (nothing may be open)
-signoff: final views
+signoff: eco views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out build/signoff/release
 	$(MAKE) check-views
 	$(MAKE) own-checks
@@ -67,8 +72,8 @@ hold-classes: final
 
 # layout picture of the README, from the released database
 LAYOUT_WORK := build/layout_picture
-picture: final
+picture: eco
 	mkdir -p $(LAYOUT_WORK)
-	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DATA=$(LAYOUT_WORK)/cells.txt \
+	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_DATA=$(LAYOUT_WORK)/cells.txt \
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_WORK)/cells.log
 	$(PYTHON) scripts/layout_picture.py $(LAYOUT_WORK)/cells.txt runs/layout.png

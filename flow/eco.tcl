@@ -13,7 +13,7 @@ proc add_step {args} {
   lset ::rounds end $round
 }
 proc hold_repair {margin {setup_margin 0}} { add_step hold_repair $margin $setup_margin }
-proc buffer_pins {cell pins} { add_step buffer_pins $cell $pins }
+proc buffer_pins {cell pins {location {}}} { add_step buffer_pins $cell $pins $location }
 proc buffer_port {cell port} { add_step buffer_port $cell $port }
 proc reroute_nets {nets} { add_step reroute_nets $nets }
 source $::env(ECO_LIST)
@@ -138,7 +138,7 @@ foreach step [dict get $round steps] {
       repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
     }
     buffer_pins {
-      lassign $arguments cell names
+      lassign $arguments cell names location
       set pins {}
       foreach name $names {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -146,9 +146,10 @@ foreach step [dict get $round steps] {
         lappend pins $pin
       }
       # Without -buffer_name the single-load insertion crashes in makeNewInstName (signal 11).
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+      set place [expr {[llength $location] ? [list -location $location] : {}}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins {*}$place \
         -buffer_name eco${number}_buffer_[incr buffers] -net_name eco${number}_net_$buffers]
-      puts "eco: [get_full_name $buffer] ($cell) ahead of $names"
+      puts "eco: [get_full_name $buffer] ($cell) ahead of $names $location"
     }
     buffer_port {
       lassign $arguments cell name

@@ -2,14 +2,21 @@ include = "signoff/lunella_rsp.limits.toml"
 design = "design.json"
 patience = 4
 
+# variant "eco" is the release: the ECO stage (flow/eco_list.tcl) on the base flow's routed
+# database; "base" is that database
 [vars]
 flow = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/lunella_rsp/base/1_2_yosys.v"
 odb = "$flow/results/asap7/lunella_rsp/$variant/6_final.odb"
 gds = "$flow/results/asap7/lunella_rsp/$variant/6_final.gds"
+
+[frozen]
+start = "$flow/results/asap7/lunella_rsp/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO adds a buffer (eco1_buffer_*) on one long net and hold cells, and moves no cell of the routed database"
 
 [[mode]]
 name = "func"
