@@ -9,16 +9,17 @@ given in plan.rst and the port protocol in interface.rst.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database of the base
-flow, build/flow/results/asap7/lunella_rsp/base/6_final.odb, into build/views/.
+``make views`` writes the hand-off views from the routed database of the ECO
+stage, build/flow/results/asap7/lunella_rsp/eco/6_final.odb, into build/views/.
 VIEWS_FROM names another folder holding 6_final.odb and 6_final.gds, and
 VIEWS_DIR another output folder, as in ``make views
 VIEWS_FROM=build/r10/results/asap7/lunella_rsp/base VIEWS_DIR=build/views_work``.
 Each OpenROAD session leaves its script and log in the work/ folder of
-VIEWS_DIR. The LEF, Liberty and SDC files of release 1.3 (runs/r16_release_1_3.rst)
-are also committed under views/. Those of release 1.2 are in the repository at
-commit 0625ba9. Those of release 1.1 are in the repository at
-commit d4d9dc5 and those of release 1.0 (run r12) at commit c6c9089.
+VIEWS_DIR. The LEF, Liberty and SDC files of release 1.4
+(runs/r17_release_1_4.rst) are also committed under views/. Those of release
+1.3 are in the repository at commit 9f6027b, those of release 1.2 at commit
+0625ba9, those of release 1.1 at commit d4d9dc5 and those of release 1.0 (run
+r12) at commit c6c9089.
 
 .. list-table::
    :header-rows: 1
@@ -178,25 +179,27 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The power below is sign-off's figure on the workload run (test=workload, mode
-``func``, TT, 0.70 V, 51.9 us of activity) of release 1.3 (run r16), and the
-groups of the cells are scripts/power_groups.tcl on the same database, SPEF
-and activity. The block has one supply, so VDD carries the whole 60.1 mW,
-85.8 mA on average, and VSS returns the same current.
+``func``, TT, 0.70 V, 52.7 us of activity) of release 1.4 (run r17 with its
+ECO), and the groups of the cells are scripts/power_groups.tcl on the same
+database, SPEF and activity. The block has one supply, so VDD carries the
+whole 59.7 mW, 85.3 mA on average, and VSS returns the same current.
 
 =================================== ======== ============
-part                                power    release 1.2
+part                                power    release 1.3
 =================================== ======== ============
-clock network                       6.25 mW  6.13 mW
-sequential cells                    8.24 mW  8.21 mW
-combinational cells                 10.20 mW 10.43 mW
-of them hold cells                  0.19 mW  0.39 mW
-leakage of the cells                0.16 mW  0.16 mW
-SRAM macros                         35.37 mW 35.37 mW
-total                               60.05 mW 60.13 mW
+clock network                       6.02 mW  6.25 mW
+sequential cells                    8.13 mW  8.24 mW
+combinational cells                 10.22 mW 10.20 mW
+of them hold cells                  0.17 mW  0.19 mW
+leakage of the cells                0.17 mW  0.16 mW
+SRAM macros                         35.36 mW 35.37 mW
+total                               59.73 mW 60.05 mW
 =================================== ======== ============
 
-The 25 clock-gate copies of release 1.3 and their drivers add 0.12 mW to the
-clock network, and the hold cells, 2,678 against 9,701, give 0.21 mW back.
+Release 1.4 has 2,809 hold cells against 2,678. Its workload run holds the
+DMA and the spectrum sink at the limits of their model (Streams and the DMA),
+so the activity differs from that of release 1.3 and the two columns do not
+compare the layouts alone.
 
 Sign-off takes each macro's Liberty power at the workload and adds
 ``power.macro_mw`` of signoff/lunella_rsp.toml on top. The SRAM Liberty views
@@ -205,36 +208,41 @@ give 2.86 mW per clock pin with the clock running in every cycle. Only the
 other macros are above their stated figures already, and the two-port counts
 its figure once for each of its two clock pins.
 
-======================== ===================================== ===== ======== ============
-macro                    instances                             count stated   sign-off each
-======================== ===================================== ===== ======== ============
-fakeram_256x128          working banks, retained buffer        5     4 mW     4.14 mW
-fakeram_256x64           coefficient table                     1     2.5 mW   2.99 mW
-fakeregfile_64x64        Doppler sums (u_primary_sums,         2     2 mW     5.85 mW
+======================== ===================================== ===== ========
+macro                    instances                             count stated
+======================== ===================================== ===== ========
+fakeram_256x128          working banks, retained buffer        5     4 mW
+fakeram_256x64           coefficient table                     1     2.5 mW
+fakeregfile_64x64        Doppler sums (u_primary_sums,         2     2 mW
                          u_checker_sums)
-======================== ===================================== ===== ======== ============
+======================== ===================================== ===== ========
+
+On release 1.4 the eight macros take 35.36 mW, of which 29.66 mW is their
+Liberty power and 5.70 mW the additions. The power of each macro was not
+measured for release 1.4.
 
 The static drop inside the block, with every M9 strap held at the ideal supply
-and the power above, is (release 1.3, run r16, the same as in releases 1.1
-and 1.2):
+and the power above, is (release 1.4, run r17 with its ECO):
 
-====== =============== ================================= ====================
-rail   worst drop      worst node                        worst cell-rail node
-====== =============== ================================= ====================
-VDD    13.5 mV (1.93%) u_primary_sums and u_checker_sums 5.8 mV
-VSS    9.2 mV (1.31%)  u_primary_sums and u_checker_sums 3.2 mV
-====== =============== ================================= ====================
+====== =============== ===============
+rail   worst drop      release 1.3
+====== =============== ===============
+VDD    13.5 mV (1.93%) 13.5 mV (1.93%)
+VSS    9.17 mV (1.31%) 9.2 mV (1.31%)
+====== =============== ===============
 
-The two-port sums macros at (40.58, 34.90) and (190.58, 34.90) um draw their
-current through a few M4-to-M9 stacks, so they take the worst node on both
-rails. The limit is 2.5% per rail (17.5 mV) for the block's own drop.
+On both rails the worst node is the supply pin of ``u_primary_sums/u_macro``
+at (190.58, 34.896) um. The two-port sums macros draw their current through a
+few M4-to-M9 stacks, so they take the worst node. The worst drop on the cell
+rails was not measured for release 1.4. The limit is 2.5% per rail (17.5 mV)
+for the block's own drop.
 
 The drop in the SoC's grid, from its supply to the macro's straps, adds to
 the block's drop. The block is allowed 2.5% per rail on its own, so the SoC's
 grid must stay within the SoC's total allowance for a cell, less 2.5%, at
 every strap of this macro. The SoC should budget the block's whole 2.5%,
-because the measured 1.93% on VDD and 1.31% on VSS hold for the workload
-only.
+because the 1.93% on VDD and 1.31% on VSS measured on release 1.4 hold for
+the workload only.
 
 Clocks
 ------
@@ -252,45 +260,51 @@ clocks is synchronized inside, so the top needs no relation between them in
 ``func``. clk_cfg can have any period of 4.0 ns or more, at any phase to
 clk_core, and can stop between accesses while ``cfg_ack`` is low.
 
-The worst internal hold slack of release 1.3 (run r16) is +0.03 ps at FF
-and +3.7 ps at SS in both modes, on two port paths
-(``sample_tdata[3]`` into ``u_sample_input.skid_data[0][67]`` and
-``scan_in[2]`` into ``u_spectrum_output/g_entry[9].entry_data[13]``). Every
-other endpoint keeps +5 ps at every corner. The flow repairs hold by path
-class, with margins of 9 ps on scan links within one leaf up to 27 ps on
-paths from input ports (plan.rst, Hold margin by path class). Flat timing at a
-top level, with the top's own clock and parasitics, can read an internal hold
-path a few picoseconds worse than the macro alone, so the top must time the
-macro flat at FF (the netlist and SPEF of the views). The ECO round of
-flow/eco.tcl with flow/eco_list.tcl, which repairs hold to 7 ps on the routed
-database's extraction, is the repair, and was not run for release 1.3.
+The worst internal hold slack of release 1.4 (run r17 with its ECO) is
++7.3 ps at FF, +8.3 ps at SS and +9.2 ps at TT, the same in both modes. At FF
+it lies on ``u_primary/u_lane0/halve_product`` into ``halve_sum``, and at SS
+and TT on ``scan_in[4]`` into ``u_spectrum_output/g_entry[9].entry_data[51]``.
+The flow repairs hold by path class, with margins of 9 ps on scan links within
+one leaf up to 27 ps on paths from input ports (plan.rst, Hold margin by path
+class). In release 1.4 the port class matches endpoint names in one form and
+holds 422 endpoints. The ECO stage (flow/eco.tcl with flow/eco_list.tcl) then
+repairs hold to 7 ps on the routed database's extraction, keeping 16 ps of
+setup margin. For release 1.4 it ran two rounds and added 5 cells, among them
+a BUFx2 halfway along the 57 um wire from hold cell ``hold9812`` to
+``_2346_/A``. Flat timing at a top level, with the top's own clock and
+parasitics, can read an internal hold path a few picoseconds worse than the
+macro alone, so the top must time the macro flat at FF (the netlist and SPEF
+of the views).
 
 The clock tree inside the macro delays each clock from its pin to the
 registers. The top must bring clk_core and clk_cfg to the macro pins early by
 this insertion delay, so that the macro's registers are clocked with the top's
-own. For release 1.3 the table gives the mean arrival over all registers
+own. For release 1.4 the table gives the mean arrival over all registers
 (``clock_arrival`` figures of sign-off) and the earliest and latest arrival at
 the port registers, those that launch or capture at a pin
-(scripts/clock_report.tcl on the routed database with the SPEF of each
-corner). Release 1.2's tree arrived 1.6 ps later at SS (297.1 ps) and spread
-over 113 ps after the tree, against 81 ps now.
+(scripts/clock_report.tcl on the routed ECO database with the SPEF of each
+corner). Release 1.3's tree arrived 0.3 ps earlier at SS (295.5 ps). The
+spread of the branch means after the tree, estimated by scripts/clock_report.tcl
+on the global-route database at SS, is 66.5 ps against release 1.3's 80.7 ps.
 
 ====== ===================== ===================== ============= ===================== =====================
 corner clk_core mean         clk_core port         port offset   clk_cfg mean          clk_cfg port
                                                    (clk_core)
 ====== ===================== ===================== ============= ===================== =====================
-SS     295.5 ps              268.4 to 297.3 ps     27.1 ps       131.5 ps              130.1 to 133.0 ps
-TT     225.9 ps              205.8 to 229.3 ps     20.1 ps       96.8 ps               95.7 to 98.8 ps
-FF     186.5 ps              170.5 to 190.9 ps     16.1 ps       77.4 ps               76.1 to 79.5 ps
+SS     295.8 ps              279.5 to 304.3 ps     16.3 ps       131.0 ps              129.5 to 132.1 ps
+TT     225.8 ps              214.5 to 231.9 ps     11.3 ps       96.4 ps               95.2 to 98.3 ps
+FF     186.3 ps              177.7 to 191.4 ps     8.6 ps        77.0 ps               75.7 to 79.2 ps
 ====== ===================== ===================== ============= ===================== =====================
 
 The port offset is the largest distance of a port register from the mean,
 against a limit of 47 ps (5% of the period). The port budgets below count from
 the mean, and sign-off holds every port register within this window. Sign-off
-reads 50.9 ps of clock skew at SS and 27.1 ps of port skew (``clock_skew_ns``
-and ``port_skew_ns``). Each timing model also gives the shortest and the longest insertion
-delay of each clock (``min_clock_tree_path`` and ``max_clock_tree_path``), and
-each SDC file states the mean arrival that its port delays include.
+reads 43.1 ps of clock skew at SS (``clock_skew_ns``). Its port skew at SS is
+16.3 ps in ``func``, over 351 port registers, and 18.8 ps in ``shift``, over
+1,057 (``port_skew_ns``). Each timing model also gives the shortest and the
+longest insertion delay of each clock (``min_clock_tree_path`` and
+``max_clock_tree_path``), and each SDC file states the mean arrival that its
+port delays include.
 
 Port budgets
 ------------
@@ -396,19 +410,21 @@ give them no hold check.
 
 The model holds one clock-to-output per edge, the latest. A hold check at the
 top on a path from the macro's outputs therefore reads optimistic. On the views
-of run r12 the earliest arrival at an output came up to 172.3 ps before the
-model's at SS, 116.8 ps at TT and 85.5 ps at FF, each on ``spectrum_tvalid``
-(scripts/check_views.py). Hold on those paths must be timed flat, with
-lunella_rsp.v and the SPEF of the corner, or with that margin.
+of release 1.4 the earliest arrival at an output came up to 148.6 ps before
+the model's at SS, 101.5 ps at TT and 76.7 ps at FF, each on
+``spectrum_tvalid`` (scripts/check_views.py). Hold on those paths must be
+timed flat, with lunella_rsp.v and the SPEF of the corner, or with that
+margin.
 
 The output ``fault`` is driven by a BUFx4 at the core edge beside its pin,
 placed by the tree stage since release 1.2 (by an ECO in release 1.1), so its
 port net is short and the 18 fF wire from the lockstep control lies inside the
-model's arc. On the views of release 1.3 flat timing gives the clock-to-output
-of ``fault`` 0.40 to 0.42 ps later than the model at SS, TT and FF
-(scripts/check_views.py; 0.47 to 0.50 ps on release 1.2's views). On release 1.0's views,
-where the port buffer sat 97 um from the pin and the model lumped that wire
-onto it, the difference was 6.6 ps at SS, 7.3 ps at TT and 8.2 ps at FF.
+model's arc. On the views of release 1.4 flat timing gives the clock-to-output
+of ``fault`` 0.22 to 0.23 ps later than the model at SS, TT and FF
+(scripts/check_views.py, against 0.40 to 0.42 ps on release 1.3's views). On
+release 1.0's views, where the port buffer sat 97 um from the pin and the
+model lumped that wire onto it, the difference was 6.6 ps at SS, 7.3 ps at TT
+and 8.2 ps at FF.
 Every output agrees with flat timing within the 5 ps tolerance of the check.
 
 The model also keeps a hold arc from ``scan_in[0]`` to clk_cfg, where chain 0
@@ -481,7 +497,7 @@ clock-to-output 5 ps       the model lumps the net from the port driver to
                            it as RC
 =============== ========== ===================================================
 
-Results on the views of run r12:
+Results on the views of each release:
 
 .. list-table::
    :header-rows: 1
@@ -513,11 +529,14 @@ Results on the views of run r12:
        ``fault`` reads 0.47 to 0.50 ps later flat than in the model. The LEF
        has 205 signal pins on the south edge on M5 and 100 on the west edge
        on M4.
-   * - scripts/check_views.py on the views of release 1.3 (run r16, views of
-       6_final.odb of commit 0b085c1)
-     - pass with 0 differences. 836 arcs were compared at each corner, with
-       setup and hold within 1 ps and every clock-to-output within 5 ps.
-       ``fault`` reads 0.40 to 0.42 ps later flat than in the model.
+   * - scripts/check_views.py on the views of release 1.4 (run r17 with its
+       ECO, views of build/flow/results/asap7/lunella_rsp/eco/6_final.odb of
+       commit a8c8b62)
+     - pass with 0 differences. 836 arcs were compared at each corner. Setup
+       and hold agree within 0.01 ps and every clock-to-output within 3.7 ps
+       (``sample_tready`` at FF). ``fault`` reads 0.22 to 0.23 ps later flat
+       than in the model. The LEF has 205 signal pins on the south edge on M5
+       and 100 on the west edge on M4.
 
 The script was shown to fail, with exit 1, on damaged copies of run r10's
 views: a setup arc 30 ps larger, a pin moved from the west edge to the south
@@ -697,29 +716,31 @@ timed with the two clocks as one domain. The clock gates pass the clock while
 memory. ``test_mode`` connects both reset pins straight to the reset nets. The
 SRAMs are outside the chains.
 
-The chains of run r12, as the flow reports them in scan_chains.txt and as
-scripts/scan_shift.py simulated them through 6_final.v, are:
+The chains of release 1.4, as scripts/scan_shift.py simulated them through
+the ECO's 6_final.v, hold 12,566 scan flops:
 
-======== ========= ======================================================
-chain    flops     note
-======== ========= ======================================================
-0        1,566     starts on the 79 clk_cfg flops, then one lockup latch
-                   (``scan_lockup_0``) before the clk_core flops
-1 to 6   1,566     clk_core flops
-7        1,565     clk_core flops, ``scan_out[7]`` gives the inverse of the
-                   bit shifted in
-======== ========= ======================================================
+=========== ========= ======== =================================================
+chain       flops     inverted note
+=========== ========= ======== =================================================
+0           1,571     yes      starts on the clk_cfg flops, then one lockup
+                               latch (``scan_lockup_0``) before the clk_core
+                               flops
+1, 2        1,571     yes      clk_core flops
+3           1,570     no       clk_core flops
+4 to 6      1,571     yes      clk_core flops
+7           1,570     no       clk_core flops
+=========== ========= ======== =================================================
 
-A full load takes 1,566 shift cycles (7.8 us at 200 MHz). The pattern
-generator must take the inversion of chain 7 into account. Only ``func`` and
-``shift`` are timed in sign-off, so capture in test mode has no timing of its
-own.
+An inverted chain gives on its ``scan_out`` the inverse of the bit shifted in,
+and the pattern generator must take this into account. A full load takes 1,571
+shift cycles (7.9 us at 200 MHz). Only ``func`` and ``shift`` are timed in
+sign-off, so capture in test mode has no timing of its own.
 
 Checks not run, estimated or failed
 -----------------------------------
 
-The following checks of release 1.3 (run r16) did not run, rest on an estimate
-or failed. The sign-off rows are those of its release run.
+The following checks of release 1.4 (run r17 with its ECO) did not run, rest
+on an estimate or failed. The sign-off rows are those of its release run.
 
 ============================== ============================================================
 check                          status and reason
@@ -733,7 +754,7 @@ glitch power                   not included. The activity comes from a simulatio
 antenna                        not run. The kit has no antenna rules and no diode cell,
                                so the flow skips antenna repair.
 DRC                            the kit's deck ran on 77 of the die's 384 windows. The
-                               49,878 markers in the rules that stock blocks also break
+                               49,848 markers in the rules that stock blocks also break
                                are not judged, and the SRAMs are black boxes taken as
                                their LEF pins.
 LVS                            connectivity only. ASAP7 has no LVS deck, so the GDS's
@@ -745,12 +766,10 @@ equivalence                    with ``scan_en`` at 0. The scan path is checked b
                                shift simulation instead.
 clock-domain crossings         structure only. Pulse widths and data stability are left
                                to the testbench.
-hold target of +5 ps           missed. Sign-off reads +0.03 ps at FF and +3.7 ps at SS on
-                               two port paths (hold limit 0, passed). The ECO round that
-                               would repair them was not run.
-clean-clone rebuild            not run for release 1.3 (README).
-clock spacing rule             not checked. Sign-off holds the 182 nets on the
+clean-clone rebuild            ``make signoff`` was not run from a clean clone for
+                               release 1.4 (README).
+clock spacing rule             not checked. Sign-off holds the nets on the
                                ``clock_double_spacing`` rule to the LEF's spacing only.
 hand-off views                 pass. scripts/check_views.py compares 836 arcs at each
-                               corner on release 1.3's views.
+                               corner on release 1.4's views.
 ============================== ============================================================

@@ -36,3 +36,6 @@ r16,0b085c1,tree stage and global route (release 1.3 candidate),17.21,,10.03,0,,
 r16b,0b085c1 with working-copy changes,tree stage and global route (not routed),16.86,,10.02,0,,,setup repair before useful skew (no branch moved); port-register branches kept at the median; port class from setup paths; 2485 HB after the tree stage and 2705 at global route
 r16c,0b085c1 with working-copy changes,tree stage (stopped after it),18.49,,,,,,r16b with the SRAM leaves on drivers of their own aimed at the earliest branch; SRAM pass 656 HB against 894 and register D pass 939 against 727; 2469 HB after the tree stage
 r16final,0b085c1,detailed route and final (release 1.3),24.54,0,0.03,0,0,,7 iterations (18920 1908 940 15 2 2 0) in 36 min 15 s at 12 threads (peak 14.5 GB); make final 55 min 35 s; 71182 cells of which 2678 HB; sign-off setup +24.5 ps SS and hold +0.03 ps FF; skew 50.9 ps; cells 24.687 mW and clock network 6.247 mW at TT
+r17,44e1acd,synthesis to global route (release 1.4),16.77,,10.01,0,,,run control repair from synthesis; port class in one name form (422 endpoints); 27 gate copies on 18 gates; useful skew on 11 branches; setup +15.7 ps after the tree stage; 2250 HB by RSZ's count in the tree stage + 191 shift + 82 global route; spread 66.5 ps (clock_report estimate)
+r17final,44e1acd,detailed route and final (base flow of release 1.4),29.12,0,-2.97,0,0,11072,8 iterations (19373 2025 1224 23 8 7 7 0) in 26 min 17 s at 12 threads (peak 14.8 GB); make final 1 h 18 min from synthesis; sign-off record (variant base) failed hold -3.0 ps SS on scan_in[2] to an SI pin and slew 346.6 ps SS at _2346_/A behind hold9812 (HB4xp67) with 57 um of wire
+r17eco,a8c8b62,ECO on the routed database (release 1.4),29.14,0,7.31,,0,11073,round 1: BUFx2 halfway on the hold9812 net and hold to 7 ps (4 HB) with 16 ps setup margin; 10 nets routed again in 2 iterations; round 2 changed nothing; make eco 29 min; 71241 cells of which 2809 HB; skew 43.1 ps; cells 24.369 mW and clock network 6.024 mW at TT
