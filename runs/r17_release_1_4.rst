@@ -120,6 +120,22 @@ the project's own checks passed but for the placed-cell estimate
 ECO's netlist, the shift through all eight chains (1,570 or 1,571 flops,
 12,566 in all), the floorplan check and clock_report.
 
+Clean clone
+-----------
+
+``make signoff`` in a clean clone of commit 95534e6, at 12 threads, took
+2 h 9 min 11 s: the flow from synthesis, the ECO, the views, the release
+sign-off run, check-views and the own checks. Its 3_place.odb, 6_final.odb
+and ECO 6_final.odb have the SHA-1 of this checkout's (9dc0cc30, f72896f8,
+94211635), and the release run ended::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lunella_rsp: 30 passed; not applicable: lock, antenna, levels, faults
+
+lock is not applicable there, because that folder has no locked copy beside
+it. check_views passed (0 differences) and the own checks gave the same
+results as above. The two GDS files differ in 1,374 bytes, which were not examined, and sign-off's DRC and LVS checks passed on both.
+
 Hold cells by pass
 ------------------
 
@@ -182,6 +198,5 @@ What failed or went unchecked
 - The hold-cell target (at most 1,500) is missed with 2,809.
 - The ECO's second round could not raise its one endpoint below 7 ps. It
   reads +8.3 ps at sign-off.
-- ``make signoff`` was not run from a clean clone.
 - Lines 96 and 97 of rtl/sample_input.sv stay uncovered (README, Open
   items).

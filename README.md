@@ -118,8 +118,12 @@ at commit 1faf245 and is in that commit's flow/eco_list.tcl.
 The release was built in this checkout, on a machine with 15 cores: `make
 final` from synthesis took 1 h 18 min, `make eco` 29 min, `make views` about
 14 min, and the sign-off runs 11 min (`--record --only
-layout,timing,decks,frozen`) and 20 min 39 s (`--release`). `make signoff` was
-not run from a clean clone for this release.
+layout,timing,decks,frozen`) and 20 min 39 s (`--release`). `make signoff` in
+a clean clone of commit 95534e6 then took 2 h 9 min 11 s at the same thread
+count. It gave `SIGNOFF PASS` with the release bars (30 passed; lock not
+applicable in that folder, which has no locked copy beside it), check-views
+and the own checks passed as here, and its placed, routed and ECO databases
+equal this checkout's (SHA-1 9dc0cc30, f72896f8 and 94211635).
 
 ## Open items
 
@@ -166,7 +170,7 @@ not run from a clean clone for this release.
 - The sample source's stability check in the testbench is off in the cycle in
   which the bench resets the DMA channel after a framing error or a core
   reset.
-- `make signoff` was not run from a clean clone for releases 1.3 and 1.4.
+- `make signoff` was not run from a clean clone for release 1.3.
 - Design review rows 29, 33, 37, 41, 43, 46 and 52 are open
   (doc/design_review.rst).
 
