@@ -603,10 +603,10 @@ Register port
 
 The register port is a four-phase request and acknowledge on clk_cfg with a
 10-bit word address and 32-bit data. ``cfg_rdata`` is valid while ``cfg_ack``
-is high after a read. An access takes about four clk_cfg and four clk_core
-cycles, and it can wait through a whole core reset, so a bus bridge in front of
-the port must not time out early. interface.rst gives the protocol, the
-registers and the outcome of every collision.
+is high after a read. interface.rst gives the access time, the protocol, the
+registers and the outcome of every collision. An access can wait through a
+whole core reset, so a bus bridge in front of the port must not time out
+early.
 
 Start-up and run control
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -766,8 +766,6 @@ equivalence                    with ``scan_en`` at 0. The scan path is checked b
                                shift simulation instead.
 clock-domain crossings         structure only. Pulse widths and data stability are left
                                to the testbench.
-clean-clone rebuild            ``make signoff`` was not run from a clean clone for
-                               release 1.4 (README).
 clock spacing rule             not checked. Sign-off holds the nets on the
                                ``clock_double_spacing`` rule to the LEF's spacing only.
 hand-off views                 pass. scripts/check_views.py compares 836 arcs at each

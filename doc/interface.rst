@@ -59,7 +59,8 @@ the 128 chirps' values of that range bin for two channels, and range bins
 follow in increasing order from ``START_BIN``.
 
 ``sample_tready`` is low while the core is in reset, while ``run`` is 0 and
-the pair being received has ended, and while no retained slot is free. As the
+the pair being received has ended, while no retained slot is free, and for
+single cycles while the input buffer is full. As the
 last free slot fills, up to two more beats can be taken. They wait in the input
 buffer, and a framing error on them is recorded when they leave it.
 
@@ -126,10 +127,20 @@ with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
 ``cfg_ack`` rises. The slice raises ``cfg_ack`` when the access has completed
 in clk_core, with ``cfg_rdata`` valid for a read, and holds both until
 ``cfg_req`` falls. It then lowers ``cfg_ack``, and the master may raise the
-next request once ``cfg_ack`` is low. ``cfg_rdata`` is 0 after a write. An
-access takes about eight clk_cfg cycles from request to release. clk_cfg can
-have any period of 4.0 ns or more, at any phase to clk_core, and can stop
-between accesses while ``cfg_ack`` is low.
+next request once ``cfg_ack`` is low. ``cfg_rdata`` is 0 after a write.
+clk_cfg can have any period of 4.0 ns or more, at any phase to clk_core, and
+can stop between accesses while ``cfg_ack`` is low.
+
+Access time, in RTL simulation of 2,400 accesses with clk_cfg at 4.0 ns and
+clk_core at 0.941 ns, at six phases of clk_cfg to clk_core, outside resets:
+
+- request to acknowledge: ``cfg_ack`` rises on the fourth to sixth clk_cfg
+  rising edge after ``cfg_req`` rises. A coefficient table read takes five or
+  six edges, any other access four or five.
+- request to release: ``cfg_ack`` falls on the first clk_cfg rising edge
+  after ``cfg_req`` falls. A master that lowers ``cfg_req`` on the clk_cfg
+  falling edge after ``cfg_ack`` rises sees ``cfg_ack`` fall on the fifth to
+  seventh rising edge after its request.
 
 While clk_core is in reset a request waits without acknowledgement and
 completes after the reset. While clk_cfg is in reset ``cfg_ack`` is low and

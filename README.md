@@ -162,15 +162,9 @@ equal this checkout's (SHA-1 9dc0cc30, f72896f8 and 94211635).
   to fail on bad inputs (runs/eco_checks.rst, `make eco-checks`).
 - The clock double-spacing rule of the distribution and driver nets is not
   checked by sign-off, which reads the LEF's spacing.
-- doc/interface.rst gives an access as about eight clk_cfg cycles from
-  request to release, and doc/integration.rst as about four clk_cfg and four
-  clk_core cycles. The two were not reconciled. sample_tready also falls for
-  single cycles while the input buffer is full, which the Sample stream
-  section does not list.
 - The sample source's stability check in the testbench is off in the cycle in
   which the bench resets the DMA channel after a framing error or a core
   reset.
-- `make signoff` was not run from a clean clone for release 1.3.
 - Design review rows 29, 33, 37, 41, 43, 46 and 52 are open
   (doc/design_review.rst).
 
