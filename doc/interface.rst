@@ -131,12 +131,12 @@ next request once ``cfg_ack`` is low. ``cfg_rdata`` is 0 after a write.
 clk_cfg can have any period of 4.0 ns or more, at any phase to clk_core, and
 can stop between accesses while ``cfg_ack`` is low.
 
-Access time, in RTL simulation of 2,400 accesses with clk_cfg at 4.0 ns and
-clk_core at 0.941 ns, at six phases of clk_cfg to clk_core, outside resets:
+With clk_cfg at 4.0 ns and clk_core at 0.941 ns, at any phase of clk_cfg to
+clk_core, and outside resets, the access time is:
 
 - request to acknowledge: ``cfg_ack`` rises on the fourth to sixth clk_cfg
-  rising edge after ``cfg_req`` rises. A coefficient table read takes five or
-  six edges, any other access four or five.
+  rising edge after ``cfg_req`` rises. A coefficient table read while stopped
+  takes five or six edges, any other access four or five.
 - request to release: ``cfg_ack`` falls on the first clk_cfg rising edge
   after ``cfg_req`` falls. A master that lowers ``cfg_req`` on the clk_cfg
   falling edge after ``cfg_ack`` rises sees ``cfg_ack`` fall on the fifth to
